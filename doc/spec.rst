@@ -1,0 +1,337 @@
+Ingoda-RIP specification
+========================
+
+Ingoda-RIP flattens span lists for a printer's raster path. The host
+streams a band over the input link: first the groups and attributes of up
+to 512 objects, then the spans of each scanline sorted by start x. The
+chip finds every x at which the set of covering objects changes,
+composites the objects of each run in paint order over paper, and sends
+48-bit run-length records (length, CMYK, tag) to the print engine over the
+output link. It is a full chip in IHP SG13G2 with a 72-pad ring, timed at
+117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C, 5% OCV, 0.26 ns
+setup uncertainty) and checked for hold at the fast corner as well.
+
+Ports, packet formats, registers, resets and the compositing arithmetic
+are given in the interface specification (Ingoda-RIP interface). This page
+describes how the chip meets them.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - chip
+     - ``ingoda_chip``
+     - pad ring and ``ingoda_core``
+   * - core
+     - ``ingoda_core``
+     - every unit but the pads (a module, not hardened)
+   * - lane
+     - ``ingoda_lane``
+     - one compositing lane and its attribute SRAM, hardened once and
+       placed LANES times
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Work
+   * - link receiver
+     - ``in_link``
+     - ``in_clk``
+     - captures words, assembles one packet per 64-bit FIFO word, drives
+       ``in_afull``
+   * - span FIFO
+     - ``span_fifo``
+     - ``in_clk`` / ``core_clk``
+     - two 512x32 two-port macros side by side, Gray pointers
+   * - packet decoder
+     - ``decoder``
+     - ``core_clk``
+     - attribute and group writes, span checks, band barrier
+   * - edge engine
+     - ``edge_engine``
+     - ``core_clk``
+     - one edge a cycle; active sets by end x and by paint order
+   * - run builder
+     - ``run_builder``
+     - ``core_clk``
+     - runs from 0 to the page width, dispatch to lanes, lengths
+   * - group table
+     - ``group_table``
+     - ``core_clk``
+     - 16 x 8-bit opacity table, one read port per lane
+   * - lane
+     - ``ingoda_lane``
+     - ``core_clk``
+     - attribute reads, blend of one layer a cycle, group stack
+   * - output formatter
+     - ``formatter``
+     - ``core_clk``
+     - run order, record writes, merges within a scanline
+   * - output FIFO
+     - ``out_fifo``
+     - ``core_clk`` / ``out_clk``
+     - two 512x32 two-port macros side by side
+   * - output link
+     - ``out_link``
+     - ``out_clk``
+     - three words a record, ``out_pause``, forwarded clock
+   * - control
+     - ``spi_slave``, ``regs``
+     - ``spi_sclk`` / ``core_clk``
+     - SPI frames, registers, interrupt
+   * - memory test
+     - ``bist_ctrl``, ``bist_collar``
+     - ``core_clk`` and each port's clock
+     - March C- of every macro at once
+   * - clocks and resets
+     - ``clock_reset``
+     - all
+     - test clock muxes, reset synchronizers with test bypass
+
+Macros, clock gates, clock muxes and synchronizers sit behind wrappers
+(``sram_attr``, ``sram_fifo``, ``clock_gate``, ``clock_mux``,
+``sync_bit``, ``reset_sync``), so that the flow and the sign-off find them
+by name.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+     - Port A
+     - Port B
+   * - ``u_lane[k].u_attr``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - attribute copy k
+     - ``core_clk``
+     -
+   * - ``u_span_fifo.u_ram[0..1]``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - span FIFO, bits 31:0 and 63:32
+     - write, ``in_clk``
+     - read, ``core_clk``
+   * - ``u_out_fifo.u_ram[0..1]``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - output FIFO, bits 31:0 and 63:32
+     - write, ``core_clk``
+     - read, ``out_clk``
+
+No logic is added on a macro's functional address, data, enable or
+read-data pins: each input is driven by a flip-flop through buffers or
+delay cells only, and each read-data pin feeds a flip-flop in the same
+way. Byte masks and ``*_DLY`` are tied high. The memory test uses only the
+macros' own BIST ports, and each port's ``*_BIST_CLK`` is tied to the
+same net as its ``*_CLK``.
+
+Pipeline
+--------
+
+The decoder reads one span FIFO word per cycle. Attribute packets are
+written into every lane's copy at once, with the group expanded into its
+path from a 16-entry parent table kept in the decoder. Group packets write
+the parent table and the group table. Spans are checked in the order that
+the interface gives and passed to the edge engine with line ends.
+
+Band barrier. The decoder counts the line ends that it sends. The line end
+travels through the edge engine and the run builder to the formatter,
+which counts it back once the scanline's last record is in the output
+FIFO. At the first attribute or group packet after a span or line end,
+the decoder stops until the two counts are equal. All runs of the old band
+have then left the lanes, so an attribute write can never meet a lane read
+and the group table never changes under a run. A span still entering the
+edge engine's sets is covered too, because its line end is behind it.
+
+Edge engine. Two sorted sets of 16 entries: one by end x (with the
+object), one by object number (paint order). In each cycle it compares the
+pending span's start x with the head of the end set and takes the earlier
+edge, ends first at equal x. A start is inserted into both sets and an end
+is deleted from both, with the key compared against all 16 entries at
+once. The pending start and the head compare are registered a cycle ahead,
+so the loop holds one compare, one thermometer code and one mux level. At
+a line end, the remaining ends are taken in order and then the line end
+itself. Each edge is passed on with its x and a flag that says whether it
+is the last edge at this x, which the engine knows from the next edge.
+
+Run builder. A run opens at x = 0 at every scanline start and at the x of
+every last edge, and closes at the next such x or at the page width. Its
+object set is the paint-order set after the last edge at its x. The run
+builder hands the snapshot to a lane as soon as the run opens and sends
+the run's length to the formatter when it closes, with a flag on the last
+run of a scanline. Runs of zero length are never opened. Sequence numbers
+are 4 bits, and at most 16 runs are outstanding between dispatch and the
+formatter's write, so a lane never waits to hand over a result. Lanes are
+chosen in a fixed round-robin order among those with a free buffer.
+
+Lane. The lane holds two snapshot buffers, so the next run is loaded
+while the current one blends. It issues one attribute read a cycle,
+registers the read data at the macro's pins, compares the layer's group
+path with the open groups, and requests the opacity of each newly opened
+group from the group table (one request a cycle; a layer that opens
+several groups at once waits one cycle for each one after the first). The
+multiply ``a * s`` is registered a stage ahead of the blend, so the loop
+holds one 8 x 8 multiply, the add and the rounding in one compressor tree:
+``((255 - w) * acc + t + 255) >> 8``. A group close scales the closed
+level by its opacity in one cycle and blends it into the enclosing level
+in the next, so a run of n layers with k closes takes n + 2k cycles. The
+opacity of a group is requested when its first member is read and is
+registered before its close is due.
+
+Formatter. Results from the lanes enter a 16-entry buffer indexed by
+sequence number; lengths arrive in run order. When the oldest run has both,
+its record is written into the output FIFO at once. If it equals the
+previous record of the same scanline in CMYK and tag, the unpublished
+entry is rewritten with the summed length instead. The write pointer is
+published to the ``out_clk`` side only when a record differs from the one
+before it or the scanline ends, so a merge never changes a record that the
+output link may read.
+
+Budgets
+-------
+
+Throughput. Sixteen overlapping objects cost sixteen blend cycles in one
+lane, so four lanes give one run every four cycles, provided that a lane
+starts its next run in the cycle after the last blend of the current one.
+Each run of this case also needs one new span (two edges), and a span
+packet of three link words takes 30 ns, 3.5 core cycles. The output link
+carries a record every 30 ns. We read the target of one run every four
+cycles as sixteen ungrouped objects. A run of sixteen layers with k group
+closes takes (16 + 2k) / LANES cycles, and the grouped throughput run
+reports its own figure.
+
+Edge latency. From the cycle in which the edge engine takes an edge to the
+cycle in which the record of the eight-layer run that opens at that edge
+is first written into the output FIFO, with the next edge one cycle later
+and a free lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - edge engine take and last-edge flag
+     - 1
+   * - run builder dispatch
+     - 1
+   * - lane snapshot register, attribute address, read, read register
+     - 3
+   * - multiply stage, eight blends, result register
+     - 10
+   * - lane result register to formatter buffer, record write
+     - 3
+   * - total (target at most 21)
+     - 18
+
+The testbench cannot see inside the chip, so it measures this in ``bist``
+mode, where every domain runs on ``core_clk`` and every crossing has a
+fixed latency. It subtracts the front latency F (from the core clock edge
+that samples the span's last link word to the edge engine's take) and the
+back latency B (from the record write to the edge that drives the record's
+first word onto ``out_data``) from the time between the two pins. F and B
+are fixed by the RTL and checked by our own latency script
+(``scripts/check_latency``), which probes the two internal events.
+
+Memory read. The macros' clock-to-output is 6.5 ns at the slow corner,
+which leaves about 1.2 ns of the period after uncertainty and derate.
+Every read-data pin therefore feeds a flip-flop placed beside it, and
+every macro clock pin, link-side ports included, is clocked about 1.0 ns
+ahead of the registers around it. The same lead covers most of the hold
+requirement of up to 1.05 ns on the macros' data pins at the slow corner.
+Hold repair covers the rest with buffers and delay cells.
+
+Memory test. March C- is ten operations per word: (w0), up (r0, w1), up
+(r1, w0), down (r0, w1), down (r1, w0), (r0). With one operation a cycle
+over 512 words that is 5,120 cycles, plus a few cycles to start and to
+drain the last compare, against the limit of 12,000.
+
+Span FIFO threshold. ``in_afull`` rises with 16 entries free. After it
+rises, the host's synchronizer takes up to 3 ``in_clk`` cycles and the host
+may start packets for 8 more; with at least one word per packet that is at
+most 11 packets, and the pointer crossing adds up to 3 more. The write
+side sees the read pointer late, so it never undercounts the free space.
+
+Output pause. ``out_pause`` passes a two-flop synchronizer on ``out_clk``
+and is read only between records, so after it rises the chip may finish
+the record in progress and begin one more. The print engine must accept 6
+words after raising ``out_pause``.
+
+Resets. ``rst_n`` is asserted asynchronously in every domain and released
+through a two-flop synchronizer per domain. The reset of a domain also
+clears the synchronizers that it shares with the other side of each FIFO,
+so no stale pointer survives. 40 ns is four cycles of the slowest clock
+that ``rst_n`` clears (``in_clk`` and ``out_clk`` at 10 ns), enough for
+the input receiver and the output link to see the reset even if they
+sample it only on a clock edge. The SPI shift logic is reset by
+``rst_n`` and by ``spi_cs_n`` high, so that the first frame after a reset
+loses no bit.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source port
+     - Period
+     - Contents
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.51 ns (40 ns in ``shift``)
+     - core units, lanes, FIFO core-side ports, memory test
+   * - ``in_clk``
+     - ``in_clk``
+     - 10 ns
+     - receiver, span FIFO write port
+   * - ``out_clk``
+     - ``out_clk``
+     - 10 ns
+     - transmitter, output FIFO read port
+   * - ``out_clk_fwd``
+     - generated on port ``out_clk_fwd``
+     - 10 ns
+     - forwarded clock, reference of the output budget
+   * - ``spi_sclk``
+     - ``spi_sclk``
+     - 100 ns
+     - SPI shift register only
+
+The four source clocks are asynchronous. Crossings use two-flop
+synchronizers, Gray pointers in the FIFOs, and a request and acknowledge
+handshake between ``spi_slave`` and ``regs``. Every crossing is bounded
+with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``.
+In test mode each of ``in_clk``, ``out_clk`` and ``spi_sclk`` is replaced
+by ``core_clk`` through a clock mux at the root of its domain, selected by
+``test_mode``.
+
+Test
+----
+
+Eight scan chains run from ``in_data[7:0]`` to ``out_data[7:0]``, with a
+test-mode mux in front of each scan-out pad. Each lane carries eight
+segments, one per chain, so every chain passes through every lane and the
+balance holds at any lane count. Top segments are sized so that all eight
+chains are within 5% of each other. Clock gates are ``sg13g2_slgcp_1``
+behind the ``clock_gate`` wrapper, with ``test_mode`` on their test
+enable. In test mode the domain resets bypass their synchronizers and the
+soft resets are held off, so a bit shifting through a synchronizer or a
+control register never clears a chain. The tester holds ``rst_n`` high
+while it shifts.
+
+The memory test runs one collar per macro on its port's clock, which is
+``core_clk`` in ``bist`` mode. A two-port macro is written through its
+write port and read through its read port. The controller starts the
+collars from a two-flop synchronized copy of ``rst_n``, so every memory
+test register leaves reset on the same edge, and before that edge every
+one of them holds its reset value.
