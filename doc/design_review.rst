@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work began by reading it against the
+requirements, and a second set of cases came from a later reading of the
+plan. Each row gives the failing case in short, its severity, the fix that
+the specification now carries, and the test or run that shows it holds.
+Bench runs are named by their ``+test=`` argument (see the verification
+plan). A run that has not been made yet is marked as planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The last run of a band is dispatched two cycles after its span's
+       end, so the next band's attribute write for the same object lands
+       while the lanes look idle and the run reads the new colour. Group
+       table writes had no hold at all.
+     - serious
+     - Band barrier in the decoder: attribute and group packets after
+       spans wait until every line end sent has been counted back by the
+       formatter.
+     - bench ``band``
+   * - R2
+     - Merging equal neighbours delays an eight-layer run's record to
+       cycle 22 and strands the last record of a band.
+     - serious
+     - Snapshot dispatched when the run opens, length sent when it closes,
+       record written at once and published on a difference or a line
+       end; no merge across a line end.
+     - bench ``latency`` (``edge_latency``), ``limits`` (line-end flush)
+   * - R3
+     - A one-member group's opacity arrives after its close is due, so a
+       grouped run of sixteen loses four cycles.
+     - serious
+     - Opacity requested at the group's first member and registered before
+       its close; throughput target read as sixteen ungrouped objects; a
+       close costs two cycles (scale, then blend) and the grouped run
+       reports its own figure.
+     - bench ``workload`` and ``grouped``; lane assertion that a close
+       never waits for its opacity
+   * - R4
+     - Two lane columns, keep-outs and a 200 um logic spine did not fit a
+       1.81 mm core.
+     - serious
+     - Lanes flush with the west and east core edges, centre logic between
+       the FIFO sandwiches and in a bus band, spine for buses only.
+     - chip floorplan and placement with the floorplan check script
+   * - R5
+     - A 0.7 ns early macro clock leaves hold on the SRAM data pins
+       negative, and link-side FIFO ports had no lead at all.
+     - serious
+     - About 1.0 ns lead on every macro clock pin, link-side ports
+       included; the rest by hold buffers.
+     - timing after clock tree synthesis at both corners (planned)
+   * - R6
+     - ``acc + alpha * (src - acc)`` puts a subtract, a 9 x 8 multiply and
+       an add in the loop, about 9 to 10 ns.
+     - serious
+     - ``((255 - w) * acc + t + 255) >> 8`` with the product ``a * s``
+       registered a stage early; the loop synthesized alone first.
+     - standalone synthesis of the blend loop, lane placement
+   * - R7
+     - A soft reset of a link side mid-packet or mid-record misaligns all
+       later words.
+     - serious
+     - Packet-start bit in every input word; output soft resets wait for a
+       record boundary.
+     - bench ``resets``
+   * - R8
+     - The SPI reset synchronizer eats the first two bits of the first
+       frame after every reset.
+     - serious
+     - SPI shift logic reset asynchronously by ``rst_n`` and ``spi_cs_n``,
+       read frames with turnaround bits.
+     - bench ``resets`` (first SPI access after each reset)
+   * - R9
+     - A zero shifting through a reset synchronizer or a soft-reset bit
+       clears the scan chains.
+     - serious
+     - Test-mode reset bypass, soft resets held off by ``test_mode``,
+       ``rst_n`` held high while shifting.
+     - scan shift simulation (planned)
+   * - R10
+     - Four-word span packets cap throughput at one run every 4.7 cycles.
+     - serious
+     - Span packets of three words.
+     - bench ``workload``
+   * - R11
+     - A start taken before an end at the same x makes a false 17th
+       object.
+     - minor
+     - Ends before starts at equal x.
+     - bench ``limits`` (sixteen objects handing over at one x)
+   * - R12
+     - Results can pile up at the formatter with no way to stall the
+       lanes.
+     - minor
+     - At most 16 sequence numbers outstanding.
+     - bench ``limits`` (a sixteen-layer run then sixteen one-layer runs)
+   * - R13
+     - SPI's 40 ns budget cannot be met against an 8.51 ns clock in
+       ``bist``, and link ports refer to clocks that clock nothing there.
+     - minor
+     - Link and SPI budgets bind in ``func`` only; test-mode pins are timed
+       against ``core_clk``.
+     - ``signoff run --early`` in every mode
+   * - R14
+     - The early macro clock cannot come from the chip's tree through the
+       lane's single clock port.
+     - minor
+     - The lane's own tree builds the lead; the chip balances the lane's
+       clock pin.
+     - lane clock tree report and flat timing (planned)
+   * - R15
+     - Two segments per lane cannot balance eight chains at five lanes.
+     - minor
+     - Eight segments per lane.
+     - scan chain balance script (planned)
+   * - R16
+     - At five lanes the output link caps throughput below the lane rate.
+     - minor
+     - Stated in the budgets.
+     - none beyond the workload figure
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The barrier can open while a band's last span is still being
+       inserted into the edge engine's sets, so a lane later reads the
+       next band's colour.
+     - serious
+     - The barrier counts line ends through the edge engine and run
+       builder back from the formatter, so a span ahead of its line end is
+       always covered.
+     - bench ``band`` (one-span last line, attribute of the same object)
+   * - S2
+     - In ``bist`` mode the memory test starts on the unsynchronized
+       release of ``rst_n``, so its registers can leave reset on different
+       edges.
+     - serious
+     - The controller starts the collars from a two-flop synchronized copy
+       of ``rst_n``; until then every memory test register holds its
+       reset value.
+     - bench ``bist``; four-state reset simulation (planned)
+   * - S3
+     - Nothing tells a lane which group contains which, so nested group
+       opacities cannot be applied.
+     - serious
+     - Group packets carry the parent; the decoder expands an attribute's
+       group into a path of four levels in the attribute word.
+     - bench ``grouped`` (25% nested, 50% sibling)
+   * - S4
+     - Left margins and blank scanlines give no record, so the print
+       engine loses position.
+     - serious
+     - Every scanline is covered from 0 to the page width, paper where
+       empty, one full-width record for a blank line.
+     - bench ``limits``
+   * - S5
+     - A reset in the middle of an output record misaligns the print
+       engine.
+     - serious
+     - Three words in consecutive cycles, pause and soft resets only
+       between records; the engine discards a record cut by ``rst_n``.
+     - bench ``resets``
