@@ -1,0 +1,100 @@
+include = "signoff/ingoda_chip.limits.toml"
+design = "designs/ingoda_chip.json"
+patience = 3
+
+[files]
+synth = "build/ingoda_chip/results/ihp-sg13g2/ingoda_chip/base/1_2_yosys.v"
+odb = "build/ingoda_chip/results/ihp-sg13g2/ingoda_chip/base/6_final.odb"
+gds = "build/ingoda_chip/results/ihp-sg13g2/ingoda_chip/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ingoda_chip/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ingoda_chip/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ingoda_chip/bist.sdc"]
+
+# Forwarded clock in the test modes, from core_clk
+[[timing.clock]]
+name = "out_clk_fwd"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "out_clk_fwd"
+modes = ["bist"]
+period_ns = 8.51
+uncertainty_ns = [0.05, 0.26]
+
+# Output link in the test modes, still against the forwarded clock
+[[timing.port]]
+name = ["out_data*", "out_valid"]
+modes = ["shift", "bist"]
+output_ns = [1.0, 4.5]
+
+# Pins that a host synchronizes or a tester strobes at the next edge
+[[timing.port]]
+name = ["in_afull", "irq", "bist_done", "bist_fail"]
+output_ns = [0.0, 0.0]
+
+# Tester budgets in the test modes
+[[timing.port]]
+name = "*"
+modes = ["shift", "bist"]
+input_pct = [20, 30]
+output_ns = [0.0, 0.0]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/sram_1p_512x64.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/sram_2p_512x32.sv"]
+
+# Compositing lane, hardened
+[[macro]]
+name = "ingoda_lane"
+lef = "build/ingoda_lane/abstract/ingoda_lane.lef"
+gds = "build/ingoda_lane/results/ihp-sg13g2/ingoda_lane/base/6_final.gds"
+lib = { slow = "build/ingoda_lane/abstract/ingoda_lane_slow.lib", typical = "build/ingoda_lane/abstract/ingoda_lane_typ.lib", fast = "build/ingoda_lane/abstract/ingoda_lane_fast.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "bist"]
+reason = "in test mode every domain reset bypasses its synchronizer and comes straight from rst_n, which the tester drives against core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["out_pause"]
+reason = "the print engine's pause request, asynchronous at the pin"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_en"]
+stage = "layout"
+reason = "the flow stitches the chains after placement, and test_mode selects the chain tails onto out_data[7:0]"
+
+# Power on the workload's steady window
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

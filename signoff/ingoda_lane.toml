@@ -1,0 +1,40 @@
+include = "signoff/ingoda_lane.limits.toml"
+design = "designs/ingoda_lane.json"
+
+[files]
+synth = "build/ingoda_lane/results/ihp-sg13g2/ingoda_lane/base/1_2_yosys.v"
+odb = "build/ingoda_lane/results/ihp-sg13g2/ingoda_lane/base/6_final.odb"
+gds = "build/ingoda_lane/results/ihp-sg13g2/ingoda_lane/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ingoda_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ingoda_lane/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ingoda_lane/bist.sdc"]
+
+# Port budgets, shared with the chip: 65% of the period outside the lane
+[[timing.port]]
+name = "*"
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Attribute copy
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/sram_1p_512x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the lane's eight scan segments after placement, and scan_out is tied low in the RTL"
