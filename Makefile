@@ -1,0 +1,98 @@
+# Ingoda-RIP physical build: the lane first, then the chip that places its abstract
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 6
+
+export PDK_ROOT
+export TMPDIR = /tmp
+
+BUILD := $(CURDIR)/build
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
+PLATFORM_STAMP := $(PLATFORM_DIR)/.copied
+
+LEVELS := ingoda_lane ingoda_chip
+STAGES := synth floorplan place cts route finish
+
+# ORFS call for one level; every level has its own WORK_HOME under build/
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	NUM_CORES=$(NUM_CORES)
+
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+.PHONY: all platform lane chip abstract clean-platform check-floorplan check-floorplan-bad
+all: chip
+
+# Platform copy
+# The kit's tracks miss the cell grid (0.48 um sites, 0.42 um rows), so the copy
+# gets its own make_tracks.tcl; everything else is the kit's as installed.
+platform: $(PLATFORM_STAMP)
+
+$(PLATFORM_STAMP): flow/scripts/make_tracks.tcl
+	rm -rf $(PLATFORM_DIR)
+	mkdir -p $(dir $(PLATFORM_DIR))
+	cp -r $(KIT_PLATFORM) $(PLATFORM_DIR)
+	chmod -R u+w $(PLATFORM_DIR)
+	cp flow/scripts/make_tracks.tcl $(PLATFORM_DIR)/make_tracks.tcl
+	touch $@
+
+clean-platform:
+	rm -rf $(BUILD)/platform
+
+# Stages per level
+define level_rules
+.PHONY: $(1)-$(2) clean-$(1)-$(2)
+$(1)-$(2): $(PLATFORM_STAMP) $(3)
+	$$(call orfs,$(1)) $(2)
+
+clean-$(1)-$(2):
+	$$(call orfs,$(1)) clean_$(2)
+endef
+
+# Placed figures (placed_summary.txt) and picture, from 3_place.odb
+define report_rule
+.PHONY: $(1)-report
+$(1)-report:
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_report.tcl OR_ARGS=-gui
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_lane,$(stage),)))
+$(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_chip,$(stage),$(if $(filter synth,$(stage)),abstract,))))
+
+$(foreach level,$(LEVELS),$(eval $(call report_rule,$(level))))
+
+lane: ingoda_lane-place
+chip: ingoda_chip-place
+
+# Lane abstract
+# One corner a session: with several corners loaded, write_timing_model gives
+# the fast view the slow clock-to-output. ABSTRACT_SOURCE picks the lane stage
+# the views come from, so the chip can start before the lane is routed.
+ABSTRACT_SOURCE ?= 3_place
+LANE_RESULTS := $(call results,ingoda_lane)
+LANE_ABSTRACT := $(BUILD)/ingoda_lane/abstract
+
+abstract: ingoda_lane-place
+	$(MAKE) --no-print-directory $(LANE_ABSTRACT)/ingoda_lane.lef
+
+$(LANE_ABSTRACT)/ingoda_lane.lef: $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb
+	mkdir -p $(LANE_ABSTRACT)
+	for corner in fast typ slow; do \
+	  $(call orfs,ingoda_lane) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
+	  cp $(LANE_RESULTS)/ingoda_lane_$$corner.lib $(LANE_ABSTRACT)/ || exit 1; \
+	done
+	cp $(LANE_RESULTS)/ingoda_lane.lef $(LANE_ABSTRACT)/
+
+# Floorplan check
+check-floorplan:
+	for level in $(LEVELS); do \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl -level $$level || exit 1; \
+	done
+
+check-floorplan-bad:
+	! openroad -no_init -exit scripts/check_floorplan.tcl -level ingoda_lane \
+	  -odb tests/cases/floorplan/ingoda_lane_bad.odb
