@@ -175,18 +175,34 @@ formatter's write, so a lane never waits to hand over a result. Lanes are
 chosen in a fixed round-robin order among those with a free buffer.
 
 Lane. The lane holds two snapshot buffers, so the next run is loaded
-while the current one blends. It issues one attribute read a cycle,
-registers the read data at the macro's pins, compares the layer's group
-path with the open groups, and requests the opacity of each newly opened
-group from the group table (one request a cycle; a layer that opens
-several groups at once waits one cycle for each one after the first). The
-multiply ``a * s`` is registered a stage ahead of the blend, so the loop
-holds one 8 x 8 multiply, the add and the rounding in one compressor tree:
+while the current one blends, and a buffer is freed as soon as its last
+object has been read. A run that reaches an idle lane is read straight
+from the snapshot bus in its hand-over cycle. The lane issues one
+attribute read a cycle and registers the read data at the macro's pins.
+Read layers wait in a three-entry queue while the blend stage is busy with
+closes, and a read is issued only if everything in flight fits in that
+queue. A sequencer compares each layer's group path with the open groups
+and requests the opacity of each newly opened group from the group table,
+innermost group first and one request a cycle. A layer is blended only
+after its own last request has left, so a layer that opens m groups and
+closes k waits max(0, m - 1 - 2k) cycles. The multiply ``a * s`` is
+registered a stage ahead of the blend, so the loop holds one 8 x 8
+multiply, the add and the rounding in one compressor tree:
 ``((255 - w) * acc + t + 255) >> 8``. A group close scales the closed
 level by its opacity in one cycle and blends it into the enclosing level
 in the next, so a run of n layers with k closes takes n + 2k cycles. The
 opacity of a group is requested when its first member is read and is
-registered before its close is due.
+registered before its close is due, which an assertion in the lane checks.
+Each level has two opacity registers, because a group's opacity can arrive
+while the previous group at the same level still waits for its close. An
+eight-layer run without groups gives ``res_valid`` 13 cycles after its
+``snap_valid``.
+
+A close can round a channel up to 256, so the lane clamps every blend
+result at 255. For example, an opaque object with C = 255, then an object
+in group 1 (opacity 240) with alpha 240 and C = 254, then an object in
+group 2 (opacity 224, inside group 1) with alpha 250 and C = 255 give
+C = 256 in exact arithmetic and 255 from the lane.
 
 Formatter. Results from the lanes enter a 16-entry buffer indexed by
 sequence number; lengths arrive in run order. When the oldest run has both,
@@ -252,8 +268,11 @@ Hold repair covers the rest with buffers and delay cells.
 
 Memory test. March C- is ten operations per word: (w0), up (r0, w1), up
 (r1, w0), down (r0, w1), down (r1, w0), (r0). With one operation a cycle
-over 512 words that is 5,120 cycles, plus a few cycles to start and to
-drain the last compare, against the limit of 12,000.
+over 512 words that is 5,120 cycles. A collar takes 5,126 cycles from its
+run input to its done flag, with one cycle to switch the macro to its BIST
+pins and the drain of the last compare. The controller starts the collars
+4 cycles after ``rst_n`` rises and registers the result one cycle after the
+last collar is done, against the limit of 12,000.
 
 Span FIFO threshold. ``in_afull`` rises with 16 entries free. After it
 rises, the host's synchronizer takes up to 3 ``in_clk`` cycles and the host
@@ -329,9 +348,12 @@ soft resets are held off, so a bit shifting through a synchronizer or a
 control register never clears a chain. The tester holds ``rst_n`` high
 while it shifts.
 
-The memory test runs one collar per macro on its port's clock, which is
-``core_clk`` in ``bist`` mode. A two-port macro is written through its
+The memory test runs one collar per wrapper on the clock of its read
+port, which is ``core_clk`` in ``bist`` mode. The span and output FIFO
+collars drive both of their macros and keep one fail flag for each. A two-port macro is written through its
 write port and read through its read port. The controller starts the
 collars from a two-flop synchronized copy of ``rst_n``, so every memory
 test register leaves reset on the same edge, and before that edge every
-one of them holds its reset value.
+one of them holds its reset value. The controller's run level falls when
+``test_mode`` falls after the test, so a soft reset during the read-out
+never starts a collar again.
