@@ -313,7 +313,13 @@ arithmetic below is exact integer arithmetic. The blend of an accumulator
 
 ::
 
-   blend(acc, w, t) = ((255 - w) * acc + t + 255) >> 8
+   blend(acc, w, t) = min(255, ((255 - w) * acc + t + 255) >> 8)
+
+The limit at 255 matters only in rare nested cases, where the rounding of
+the levels below adds up to one step above full (an opaque C = 255, then a
+layer of alpha 240 and C = 254 in group 1 of opacity 240, then a layer of
+alpha 250 and C = 255 in group 2 of opacity 224 inside group 1, would
+give 256).
 
 The group stack has levels 0 to 4. Level 0 holds the paper's CMYK and
 needs no alpha. Levels 1 to 4 each hold a premultiplied CMYK and an alpha.
@@ -583,8 +589,8 @@ inside the lane and every output leaves from a register.
      - Scan segments, one per chain; stitched after synthesis
 
 The attribute word is C in bits 31:24, M 23:16, Y 15:8, K 7:0, alpha
-39:32, the group path 55:40 (outermost group in 55:52, innermost in
-43:40, unused levels 0) and the tag 58:56. Bits 63:59 are 0.
+39:32, the group path 55:40 (left-aligned: the outermost group in 55:52, the
+next in 51:48 and so on, unused levels below the innermost group 0) and the tag 58:56. Bits 63:59 are 0.
 
 ``snap_ready`` falls in the cycle after a ``snap_valid`` that fills the
 lane's second buffer, so the run builder counts its own hand-overs and
