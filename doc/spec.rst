@@ -138,6 +138,22 @@ same net as its ``*_CLK``.
 Pipeline
 --------
 
+Link receiver and span FIFO. The receiver captures each link word in
+registers beside the pads and assembles a packet in a 64-bit register,
+which it offers to the span FIFO in the cycle after the packet's last word
+has been assembled. A start word clears the fields below its own, so the
+unused payload bits are always 0. Framing errors and packets that find the
+FIFO full are counted in the ``in_clk`` domain and reach ``STATUS``
+through a toggle handshake each, which merges events that arrive while one
+is in flight. The FIFO's write side counts used entries against the
+synchronized Gray read pointer and registers its full and almost-full
+flags, so ``in_afull`` comes straight from a flip-flop. The read side
+issues reads ahead into a four-word queue, counting the reads still in the
+macros, so the decoder sees a first-word-fall-through stream at one word
+per cycle although a macro read takes three cycles. The queue holds words
+that have already left the macros, so the FIFO holds up to 516 packets and
+``in_afull`` counts only the 512 macro entries.
+
 The decoder reads one span FIFO word per cycle. Attribute packets are
 written into every lane's copy at once, with the group expanded into its
 path from a 16-entry parent table kept in the decoder. Group packets write
@@ -213,6 +229,33 @@ published to the ``out_clk`` side only when a record differs from the one
 before it or the scanline ends, so a merge never changes a record that the
 output link may read.
 
+Output FIFO and link. A record write takes a new entry, or with
+``record_same`` rewrites the entry written last at its own address. Only
+the published pointer crosses to ``out_clk``, and ``record_full`` counts
+unpublished entries as used. The read side works like the span FIFO's with
+a queue of two records, which is enough for one record every three
+``out_clk`` cycles. The output link takes a record from the queue only
+between records, keeps its low 32 bits, and drives the three words from
+the registers at the pads in consecutive cycles. ``out_clk_fwd`` is driven
+by a mux cell whose select is the output registers' clock and whose data
+pins are tied, so the forwarded clock leaves through a clock-to-output arc
+like the data does.
+
+Control. The SPI slave counts the rising edges of a frame. After the
+command, a read raises a request that ``regs`` synchronizes. ``regs``
+loads the addressed register into a holding register and raises its
+acknowledge in the same cycle, and the slave loads that word into its
+shift register at the 16th rising edge, and only if it has seen the
+synchronized acknowledge. The handshake takes at most 3 ``core_clk``
+cycles and 2 ``spi_sclk`` edges of the 8 turnaround bits, even in
+``bist`` mode where both are ``core_clk``, but ``core_clk`` must run
+during frames. A complete write frame toggles a request at the 32nd
+rising edge, with the address and data in registers that only ``rst_n``
+clears, so ``spi_cs_n`` may rise right after the last edge. ``regs``
+captures them at the synchronized toggle and writes in the next cycle.
+``PAGE_WIDTH`` checks the whole 16-bit value, so a write of 0x4005 is
+ignored rather than taken as 5.
+
 Budgets
 -------
 
@@ -258,6 +301,18 @@ first word onto ``out_data``) from the time between the two pins. F and B
 are fixed by the RTL and checked by our own latency script
 (``scripts/check_latency``), which probes the two internal events.
 
+Link latency. In ``bist`` mode the span FIFO raises ``packet_valid`` with
+the eighth edge after the one that samples a packet's last link word: one
+edge each for assembly, the macro's write registers, the read request, the
+macro read, the read data register and the read queue, and two for the
+pointer synchronizer. The decoder can take the packet at the ninth edge,
+and its own cycles complete F. B is 8 cycles, so a record that is written
+and published in cycle n has its first word on ``out_data`` from the edge
+at the end of cycle n + 7 (the published pointer's register, two
+synchronizer stages, the read request, the macro read, the read data
+register, the read queue and the link's output register). A record
+published later than it was written counts from its publish.
+
 Memory read. The macros' clock-to-output is 6.5 ns at the slow corner,
 which leaves about 1.2 ns of the period after uncertainty and derate.
 Every read-data pin therefore feeds a flip-flop placed beside it, and
@@ -294,6 +349,20 @@ the input receiver and the output link to see the reset even if they
 sample it only on a clock edge. The SPI shift logic is reset by
 ``rst_n`` and by ``spi_cs_n`` high, so that the first frame after a reset
 loses no bit.
+
+Soft resets. ``regs`` loads one register for each side with ``CONTROL``
+(input side, core, output side), so that no reset request is an OR of
+bits that could glitch. ``test_mode`` holds them off, and each is asserted
+asynchronously into the reset synchronizers of its domains. The input side
+and the core take their resets at once. The output side waits for a record
+boundary. Its request passes a two-flop synchronizer on ``out_clk`` and
+stops the link from starting another record, and the ``out_clk`` side
+(link and FIFO read side) enters reset only in the cycle after the link
+has driven ``out_valid`` low. The FIFO's write side follows once that has
+been synchronized back to ``core_clk``, and ``record_full`` is high in the
+meantime, so neither side ever sees the other's pointer jump to 0 while it
+runs. When the bit is cleared, the write side is released 2 ``core_clk``
+cycles later and the ``out_clk`` side within 4 ``out_clk`` cycles.
 
 Clocks and modes
 ----------------
