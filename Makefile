@@ -25,7 +25,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
 .PHONY: all platform lane chip abstract clean-platform check-floorplan check-floorplan-bad
-all: chip
+all: lane abstract chip
 
 # Platform copy
 # The kit's tracks miss the cell grid (0.48 um sites, 0.42 um rows), so the copy
@@ -70,29 +70,43 @@ chip: ingoda_chip-place
 
 # Lane abstract
 # One corner a session: with several corners loaded, write_timing_model gives
-# the fast view the slow clock-to-output. ABSTRACT_SOURCE picks the lane stage
-# the views come from, so the chip can start before the lane is routed.
+# the fast view the slow clock-to-output. Each view gets a library name of its
+# own, because OpenSTA refuses a second library of one name (STA-1140).
+# ABSTRACT_SOURCE picks the lane stage the views come from, so the chip can
+# start before the lane is routed. The chip depends on the views alone and
+# never reruns the lane's flow.
 ABSTRACT_SOURCE ?= 3_place
 LANE_RESULTS := $(call results,ingoda_lane)
 LANE_ABSTRACT := $(BUILD)/ingoda_lane/abstract
 
-abstract: ingoda_lane-place
-	$(MAKE) --no-print-directory $(LANE_ABSTRACT)/ingoda_lane.lef
+abstract: $(LANE_ABSTRACT)/ingoda_lane.lef
 
 $(LANE_ABSTRACT)/ingoda_lane.lef: $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb
 	mkdir -p $(LANE_ABSTRACT)
 	for corner in fast typ slow; do \
 	  $(call orfs,ingoda_lane) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
-	  cp $(LANE_RESULTS)/ingoda_lane_$$corner.lib $(LANE_ABSTRACT)/ || exit 1; \
+	  sed "s/^library (ingoda_lane)/library (ingoda_lane_$$corner)/" \
+	    $(LANE_RESULTS)/ingoda_lane_$$corner.lib > $(LANE_ABSTRACT)/ingoda_lane_$$corner.lib || exit 1; \
 	done
 	cp $(LANE_RESULTS)/ingoda_lane.lef $(LANE_ABSTRACT)/
+
+$(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb:
+	@echo "The lane has no $(ABSTRACT_SOURCE).odb yet: run make lane first." && exit 1
 
 # Floorplan check
 check-floorplan:
 	for level in $(LEVELS); do \
-	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl -level $$level || exit 1; \
+	  LEVEL=$$level openroad -no_init -exit scripts/check_floorplan.tcl || exit 1; \
 	done
 
+# The bad lane must fail, once for each of its faults
+BAD_FLOORPLAN := tests/cases/floorplan/lane_bad
 check-floorplan-bad:
-	! openroad -no_init -exit scripts/check_floorplan.tcl -level ingoda_lane \
-	  -odb tests/cases/floorplan/ingoda_lane_bad.odb
+	mkdir -p $(BUILD)/checks
+	LEVEL=ingoda_lane SETTINGS=$(BAD_FLOORPLAN).mk EDIT=$(BAD_FLOORPLAN).tcl \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/checks/floorplan_bad.log 2>&1; \
+	  test $$? -eq 1
+	while read -r line; do \
+	  grep -qF -- "$$line" $(BUILD)/checks/floorplan_bad.log || { echo "missing: $$line"; exit 1; }; \
+	done < $(BAD_FLOORPLAN).expected
+	@echo "check_floorplan fails on $(BAD_FLOORPLAN) as expected"

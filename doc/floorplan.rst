@@ -1,0 +1,284 @@
+Ingoda-RIP floorplan
+====================
+
+The chip is a square die with a 72-pad ring around a core that holds four
+hard blocks of the compositing lane, the four FIFO macros and the rest of
+the logic. Data enters on the west and north-west pads, passes the span
+FIFO in the north-west corner, runs through the centre into the lanes,
+comes back up the spine and leaves through the output FIFO in the
+north-east corner to the east and north-east pads. Everything below is
+what the flow in ``flow/`` builds, and ``scripts/check_floorplan.tcl``
+holds a placed database to it.
+
+Lane
+----
+
+The lane (``ingoda_lane``) is hardened once. Its attribute SRAM
+(RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um) stands in the
+north-west corner of the block in R0, so that its pin edge, the bottom
+one, faces the logic strip below it. The block edge needs no keep-out, and
+the 20 um keep-out falls on the SRAM's south and east sides, where the
+rows are cut back. Every signal pin is on the east edge, on Metal3 and
+Metal5, because that side faces the spine in the west column and, once
+mirrored, in the east column too.
+
+The width is the SRAM plus its keep-out on the 0.48 um site grid, 806.4 um.
+The height follows from the cells. The first synthesis of the lane gave
+160,527 um2 of standard cells once the scan flops were in and ABC's
+buffers out (10,211 cells, 1,281 of them flops and 1,245 tie cells for the
+reset pins of flops that have no reset). At 61% of the strip that needs
+86 rows, so the block is 143 rows (540.54 um) tall:
+
+=====================================  ==============
+Lane                                   Value
+=====================================  ==============
+Outline                                806.4 x 540.54 um
+SRAM origin and orientation            (0, 349.20), R0
+Logic strip                            86 rows, 262,145 um2
+Cells after synthesis and scan         160,527 um2
+Cells after placement                  166,901 um2 (63.7% of the rows)
+Signal pins                            304, east edge, Metal3 and Metal5
+=====================================  ==============
+
+The lane's grid has Metal1 rails on every row and TopMetal1 straps (2.2 um
+wide, a pair every 50.4 um, VDD and VSS 8 um apart) that cross the whole
+block and are its only supply pins. The SRAM's VDD!, VDDARRAY! and VSS!
+pins run upright on Metal4, so a macro grid of Metal5 straps (2.0 um, a
+pair every 10 um) crosses them and is picked up by the TopMetal1 straps
+above. Rail and strap ends that reach the block edge are removed from the
+pins after the grid is built, so that the abstract offers TopMetal1 alone.
+
+Chip outline
+------------
+
+The outline is fixed by the starting utilization of 56%: the standard-cell
+area of both levels as synthesized, with scan flops and without ABC's
+buffers, for every lane copy, plus the SRAM area, over the core area.
+
+=====================================  ==============  ==============
+Item                                   Count           Area (um2)
+=====================================  ==============  ==============
+Lane cells                             4 x 160,527     642,109
+Attribute SRAMs (1P 512x64)            4 x 150,102     600,408
+FIFO SRAMs (2P 512x32)                 4 x 150,650     602,601
+Chip-level cells (estimate)            13,000 cells    205,000
+Total                                                  2,050,117
+Core at 56%                                            3,660,923
+=====================================  ==============  ==============
+
+The chip-level figure is the plan's 13,000 cells at the lane's 15.7 um2 a
+cell, because ``ingoda_core`` has not been synthesized yet. It will be
+replaced by the synthesized area, and the outline redrawn, at RTL freeze.
+
+We round the core to 1912.8 um (3,985 sites) by 506 rows (1912.68 um),
+56.0% at the figures above. Around it we need the seal ring and bond pads
+(140 um), the pads (180 um) and the core ring, so the core starts 360.48 um
+in from the die's west edge and 362.88 um (a row boundary) from the south
+edge. The die is 2634.24 um square, a multiple of both the 0.48 um and the
+0.42 um track pitch. The north side's 19 pads need 1520 um of the 1994 um
+that the pad row offers, so the die is set by the core, not by the pads.
+
+Chip floorplan
+--------------
+
+The FIFO macros (RM_IHPSG13_2P_512x32_c2_bm_bist, 685.49 x 219.77 um) form
+two sandwiches flush with the top corners of the core. In each, the upper
+macro is in R0 and the lower one in MX, so that both pin edges face a
+160 um channel that opens to the link pads on the outside and to the
+centre on the inside. The channel holds the link logic, the FIFO registers
+and the collars.
+
+The lanes stand in two columns below a 120 um bus band, flush with the
+west and east core edges, with 20 um between the two lanes of a column.
+The west column takes the first half of the lanes by name (the extra one
+at an odd count), and the east copies are mirrored (MY), so every lane's
+pins face the spine.
+
+=====================================  ==============
+Region                                 Size (um)
+=====================================  ==============
+FIFO sandwich                          685.49 x 599.54
+Centre between the sandwiches          541.82 wide
+Bus band                               120 tall
+Lane column                            806.4 x 1101.08
+Spine                                  300 wide
+South band                             92 tall
+=====================================  ==============
+
+Keep-outs of 20 um go round every macro and lane except along the core
+edge. They are cut into the rows, so a channel narrower than 40 um between
+two macros has no rows at all and needs no further blockage. The south
+band is short because the lanes grew. It holds SPI, the registers, the
+memory test controller and the clock and reset logic, about 45,000 um2 at
+the plan's cell counts, against 138,000 um2 of rows.
+
+Pad ring
+--------
+
+Pads are 80 x 180 um cells of the PDK's I/O library, placed 140 um in from
+the die edge with a 70 um bond pad outside each. Each side is spread
+evenly, and I/O fillers fill every gap, which also keeps supply pads from
+abutting. Corner cells close the ring.
+
+Each pad instance is named ``u_pad_<side><position>_<signal>``. Positions
+count left to right on the north and south sides and bottom to top on the
+west and east sides, so the floorplan script sorts the names of a side
+and places them in that order. The input link runs up the west side with
+``in_clk`` in the middle of its data pads and continues on the north
+side. The output link mirrors it on the east side with ``out_clk`` and
+``out_clk_fwd`` next to each other, and continues on the north side from
+the east corner. ``core_clk`` is the middle pad of the south side, right
+below the spine.
+
+Output pads drive a 10 pF board load. At the slow corner the PDK's pads
+give these rise times into 10 pF:
+
+=====================  ==============  ==============  ==============
+Pad                    Delay (ns)      Slew (ns)       Max load (pF)
+=====================  ==============  ==============  ==============
+sg13g2_IOPadOut4mA     8.72            14.17           0.66
+sg13g2_IOPadOut16mA    4.35            3.75            2.10
+sg13g2_IOPadOut30mA    4.19            2.44            2.63
+=====================  ==============  ==============  ==============
+
+The link outputs (``out_data``, ``out_valid``, ``out_clk_fwd``) toggle at
+100 MHz. The 16 mA pad's slew would take three quarters of each 5 ns half
+period and the 30 mA pad's takes half, so they use the 30 mA pad. The slow outputs (``spi_miso``, ``in_afull``, ``irq``,
+``bist_done``, ``bist_fail``) use the 16 mA pad. Note that every pad's
+Liberty load limit lies below 10 pF, although its tables reach it.
+
+The package is a 72-lead QFN with 18 leads a side, numbered counter-clockwise
+from the top of the west side. The north side has one pad more than its
+leads and the south side one fewer, so the first north pad
+(``in_data[11]``) bonds to lead 1, the first lead past the north-west
+corner, and the lowest west pad to lead 19, the first lead past the
+south-west corner.
+
+====  =====  =====================  ============  ============
+Lead  Side   Pad instance           Cell          Signal
+====  =====  =====================  ============  ============
+1     west   u_pad_n00_in_data11    IOPadIn       in_data[11]
+2     west   u_pad_w17_in_data10    IOPadIn       in_data[10]
+3     west   u_pad_w16_in_data9     IOPadIn       in_data[9]
+4     west   u_pad_w15_in_data8     IOPadIn       in_data[8]
+5     west   u_pad_w14_in_data7     IOPadIn       in_data[7]
+6     west   u_pad_w13_in_data6     IOPadIn       in_data[6]
+7     west   u_pad_w12_in_data5     IOPadIn       in_data[5]
+8     west   u_pad_w11_in_clk       IOPadIn       in_clk
+9     west   u_pad_w10_in_data4     IOPadIn       in_data[4]
+10    west   u_pad_w09_in_data3     IOPadIn       in_data[3]
+11    west   u_pad_w08_in_data2     IOPadIn       in_data[2]
+12    west   u_pad_w07_in_data1     IOPadIn       in_data[1]
+13    west   u_pad_w06_in_data0     IOPadIn       in_data[0]
+14    west   u_pad_w05_in_valid     IOPadIn       in_valid
+15    west   u_pad_w04_iovdd        IOPadIOVdd    iovdd
+16    west   u_pad_w03_iovss        IOPadIOVss    iovss
+17    west   u_pad_w02_in_afull     IOPadOut16mA  in_afull
+18    west   u_pad_w01_vdd          IOPadVdd      vdd
+19    south  u_pad_w00_vss          IOPadVss      vss
+20    south  u_pad_s00_vss          IOPadVss      vss
+21    south  u_pad_s01_vdd          IOPadVdd      vdd
+22    south  u_pad_s02_test_mode    IOPadIn       test_mode
+23    south  u_pad_s03_scan_en      IOPadIn       scan_en
+24    south  u_pad_s04_rst_n        IOPadIn       rst_n
+25    south  u_pad_s05_spi_cs_n     IOPadIn       spi_cs_n
+26    south  u_pad_s06_spi_sclk     IOPadIn       spi_sclk
+27    south  u_pad_s07_spi_mosi     IOPadIn       spi_mosi
+28    south  u_pad_s08_core_clk     IOPadIn       core_clk
+29    south  u_pad_s09_spi_miso     IOPadOut16mA  spi_miso
+30    south  u_pad_s10_iovss        IOPadIOVss    iovss
+31    south  u_pad_s11_iovdd        IOPadIOVdd    iovdd
+32    south  u_pad_s12_irq          IOPadOut16mA  irq
+33    south  u_pad_s13_bist_done    IOPadOut16mA  bist_done
+34    south  u_pad_s14_bist_fail    IOPadOut16mA  bist_fail
+35    south  u_pad_s15_vdd          IOPadVdd      vdd
+36    south  u_pad_s16_vss          IOPadVss      vss
+37    east   u_pad_e00_vss          IOPadVss      vss
+38    east   u_pad_e01_vdd          IOPadVdd      vdd
+39    east   u_pad_e02_out_pause    IOPadIn       out_pause
+40    east   u_pad_e03_iovss        IOPadIOVss    iovss
+41    east   u_pad_e04_iovdd        IOPadIOVdd    iovdd
+42    east   u_pad_e05_out_valid    IOPadOut30mA  out_valid
+43    east   u_pad_e06_out_data0    IOPadOut30mA  out_data[0]
+44    east   u_pad_e07_out_data1    IOPadOut30mA  out_data[1]
+45    east   u_pad_e08_out_data2    IOPadOut30mA  out_data[2]
+46    east   u_pad_e09_out_data3    IOPadOut30mA  out_data[3]
+47    east   u_pad_e10_out_clk_fwd  IOPadOut30mA  out_clk_fwd
+48    east   u_pad_e11_out_clk      IOPadIn       out_clk
+49    east   u_pad_e12_out_data4    IOPadOut30mA  out_data[4]
+50    east   u_pad_e13_out_data5    IOPadOut30mA  out_data[5]
+51    east   u_pad_e14_out_data6    IOPadOut30mA  out_data[6]
+52    east   u_pad_e15_out_data7    IOPadOut30mA  out_data[7]
+53    east   u_pad_e16_iovdd        IOPadIOVdd    iovdd
+54    east   u_pad_e17_iovss        IOPadIOVss    iovss
+55    north  u_pad_n18_out_data8    IOPadOut30mA  out_data[8]
+56    north  u_pad_n17_out_data9    IOPadOut30mA  out_data[9]
+57    north  u_pad_n16_out_data10   IOPadOut30mA  out_data[10]
+58    north  u_pad_n15_out_data11   IOPadOut30mA  out_data[11]
+59    north  u_pad_n14_out_data12   IOPadOut30mA  out_data[12]
+60    north  u_pad_n13_out_data13   IOPadOut30mA  out_data[13]
+61    north  u_pad_n12_out_data14   IOPadOut30mA  out_data[14]
+62    north  u_pad_n11_out_data15   IOPadOut30mA  out_data[15]
+63    north  u_pad_n10_iovss        IOPadIOVss    iovss
+64    north  u_pad_n09_iovdd        IOPadIOVdd    iovdd
+65    north  u_pad_n08_vdd          IOPadVdd      vdd
+66    north  u_pad_n07_vss          IOPadVss      vss
+67    north  u_pad_n06_iovdd        IOPadIOVdd    iovdd
+68    north  u_pad_n05_iovss        IOPadIOVss    iovss
+69    north  u_pad_n04_in_data15    IOPadIn       in_data[15]
+70    north  u_pad_n03_in_data14    IOPadIn       in_data[14]
+71    north  u_pad_n02_in_data13    IOPadIn       in_data[13]
+72    north  u_pad_n01_in_data12    IOPadIn       in_data[12]
+====  =====  =====================  ============  ============
+
+Power grid
+----------
+
+The core ring lies on TopMetal1 and TopMetal2 (10 um wide, 3 um apart,
+4.5 um outside the core) and takes its supply from the five core pad
+pairs. TopMetal1 and TopMetal2 straps (4 um, a pair every 60.48 um, VDD and
+VSS 6 um apart) cross the core and feed the Metal1 rails. The FIFO macros
+get a Metal5 macro grid over their Metal4 supply pins, as in the lane. The
+lanes' TopMetal1 straps are their supply pins. The chip's TopMetal1 straps
+stop at a lane's edge, and a macro grid with only a TopMetal1 to TopMetal2
+connection puts vias wherever a TopMetal2 strap crosses a lane strap. The
+I/O supplies (IOVDD, IOVSS) run in the pads themselves, joined by
+abutment through the fillers and corners.
+
+The 3% drop limit is shared, 1% inside a lane and 2% at the chip.
+
+Clocks as built
+---------------
+
+``core_clk`` enters at the middle of the south side, below the spine,
+which carries it up to the lanes, the FIFO core ports and the bus band.
+The link clocks enter beside their data pads and stay in the channels of
+their sandwiches. Up to placement no tree is built. The tree settings are
+clusters of at most 8 sinks (the library's fanout limit) and a buffer
+every 100 um.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on each
+level's placed database and flow settings. It fails when any of these
+differs from the target:
+
+- routing layers Metal2 to Metal5 in the settings, lane pins on them and
+  lane supply pins on TopMetal1 only,
+- a keep-out of 20 um in the settings, and no standard cell within 20 um of
+  a macro or lane,
+- the lane's SRAM in R0 in the north-west corner and every lane signal pin
+  on the east edge,
+- the FIFO sandwiches (R0 above MX, in the top corners) and the lane
+  columns (R0 on the west edge, MY on the east edge),
+- the lane's cells at most the placement density of its rows, and the
+  chip's starting utilization within 1.5 points of 56%,
+- a square die, and 17, 18, 19 and 18 pads on the south, west, north and
+  east sides with the pad table's signals and supply pairs, in the order
+  of their names.
+
+``make check-floorplan-bad`` runs it on a placed lane edited by
+``tests/cases/floorplan/lane_bad.tcl`` with the settings in
+``tests/cases/floorplan/lane_bad.mk``, and passes only when the check fails
+for each fault listed in ``lane_bad.expected``.
