@@ -24,7 +24,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
-.PHONY: all platform lane chip abstract clean-platform check-floorplan check-floorplan-bad
+.PHONY: all platform lane chip abstract clean-platform check-floorplan check-floorplan-bad ci
 all: lane abstract chip
 
 # Platform copy
@@ -94,10 +94,10 @@ $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb:
 	@echo "The lane has no $(ABSTRACT_SOURCE).odb yet: run make lane first." && exit 1
 
 # Floorplan check
-check-floorplan:
-	for level in $(LEVELS); do \
-	  LEVEL=$$level openroad -no_init -exit scripts/check_floorplan.tcl || exit 1; \
-	done
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+check-floorplan-%:
+	LEVEL=$* openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The bad lane must fail, once for each of its faults
 BAD_FLOORPLAN := tests/cases/floorplan/lane_bad
@@ -110,3 +110,17 @@ check-floorplan-bad:
 	  grep -qF -- "$$line" $(BUILD)/checks/floorplan_bad.log || { echo "missing: $$line"; exit 1; }; \
 	done < $(BAD_FLOORPLAN).expected
 	@echo "check_floorplan fails on $(BAD_FLOORPLAN) as expected"
+
+# Continuous integration
+# The lane goes through placement and its floorplan check, the chip through
+# synthesis on the lane's views, and signoff judges each level early.
+SIGNOFF_LANE := signoff/ingoda_lane.toml
+SIGNOFF_CHIP := signoff/ingoda_chip.toml
+
+ci:
+	signoff run $(SIGNOFF_CHIP) --only lock,design,bench
+	$(MAKE) --no-print-directory ingoda_lane-place
+	$(MAKE) --no-print-directory check-floorplan-ingoda_lane check-floorplan-bad
+	signoff run $(SIGNOFF_LANE) --early $(LANE_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory abstract ingoda_chip-synth
+	signoff run $(SIGNOFF_CHIP) --early $(call results,ingoda_chip)/1_2_yosys.v
