@@ -23,6 +23,7 @@
     "rtl/group_table.sv",
     "rtl/lane_snapshot.sv",
     "rtl/lane_reader.sv",
+    "rtl/lane_blend.sv",
     "rtl/ingoda_lane.sv",
     "rtl/formatter.sv",
     "rtl/out_fifo.sv",
