@@ -62,6 +62,11 @@ output_ns = [0.0, 0.0]
 
 # Tester budgets in the test modes
 [[timing.port]]
+name = "rst_n"
+modes = ["shift", "bist"]
+input_pct = [10, 15]
+
+[[timing.port]]
 name = "*"
 modes = ["shift", "bist"]
 input_pct = [20, 30]
