@@ -154,11 +154,19 @@ per cycle although a macro read takes three cycles. The queue holds words
 that have already left the macros, so the FIFO holds up to 516 packets and
 ``in_afull`` counts only the 512 macro entries.
 
-The decoder reads one span FIFO word per cycle. Attribute packets are
+Decoder. The decoder reads one span FIFO word per cycle. Spans are checked
+in the order that the interface gives, against the page width that the
+decoder samples at the first span or line end of each scanline, and are
+passed to the edge engine with the line ends through one item register. A
+span that the edge engine later drops as a 17th overlap still counts as
+the previous accepted span in the order check of the spans after it,
+because the decoder has already passed it on. Attribute packets are
 written into every lane's copy at once, with the group expanded into its
-path from a 16-entry parent table kept in the decoder. Group packets write
-the parent table and the group table. Spans are checked in the order that
-the interface gives and passed to the edge engine with line ends.
+path from a 16-entry parent table kept in the decoder. The walk takes two
+parents a cycle, so the attribute word reaches the lanes' ports two cycles
+after its packet is taken. Group packets write the parent table and, a
+cycle later, the group table. A group packet for group 0 is ignored,
+because group 0 means no group.
 
 Band barrier. The decoder counts the line ends that it sends. The line end
 travels through the edge engine and the run builder to the formatter,
@@ -168,6 +176,8 @@ the decoder stops until the two counts are equal. All runs of the old band
 have then left the lanes, so an attribute write can never meet a lane read
 and the group table never changes under a run. A span still entering the
 edge engine's sets is covered too, because its line end is behind it.
+Both counts are 6 bits wide, more than the line ends that can be in
+flight behind 16 outstanding runs and the edge engine's queue.
 
 Edge engine. Two sorted sets of 16 entries: one by end x (with the
 object), one by object number (paint order). In each cycle it compares the
@@ -178,17 +188,32 @@ once. The pending start and the head compare are registered a cycle ahead,
 so the loop holds one compare, one thermometer code and one mux level. At
 a line end, the remaining ends are taken in order and then the line end
 itself. Each edge is passed on with its x and a flag that says whether it
-is the last edge at this x, which the engine knows from the next edge.
+is the last edge at this x. For an end the engine knows this from the next
+end and the pending start. A start is taken only once the item behind it
+(the next span or the line end) has reached the engine's three-item
+queue, which tells whether another start follows at the same x. A start
+that finds all 16 entries in use is dropped with the status bit
+``object_overflow`` and is still passed on as an edge at its x, so the
+run at that x keeps its last-edge flag.
 
 Run builder. A run opens at x = 0 at every scanline start and at the x of
 every last edge, and closes at the next such x or at the page width. Its
-object set is the paint-order set after the last edge at its x. The run
-builder hands the snapshot to a lane as soon as the run opens and sends
-the run's length to the formatter when it closes, with a flag on the last
-run of a scanline. Runs of zero length are never opened. Sequence numbers
-are 4 bits, and at most 16 runs are outstanding between dispatch and the
-formatter's write, so a lane never waits to hand over a result. Lanes are
-chosen in a fixed round-robin order among those with a free buffer.
+object set is the paint-order set after the last edge at its x. Runs of
+zero length are never opened, so a scanline whose first edge is at x = 0
+has no paper run ahead of it, and an edge at the page width opens none.
+The run builder loads its snapshot registers as soon as the run opens and
+hands them to a lane in the same cycle if one is free, or later. It sends
+the run's length to the formatter when the run closes, with a flag on the
+last run of a scanline. The edge engine waits only while the snapshot
+registers hold a run that no lane has taken yet, so its stall comes from
+registers and not from the lane choice. When the first edge of a scanline
+lies above 0 and is also the last at its x, the paper run and the edge's
+own run take one cycle each. Sequence numbers are 4 bits, and at most 16
+runs are outstanding between the snapshot load and the formatter's write,
+so a lane never waits to hand over a result. Lanes are chosen in a fixed
+round-robin order among those with a free buffer. A lane that was sent a
+run in either of the two previous cycles is not offered another, so
+``snap_ready`` may lag a hand-over by up to two cycles.
 
 Lane. The lane holds two snapshot buffers, so the next run is loaded
 while the current one blends, and a buffer is freed as soon as its last
@@ -221,13 +246,19 @@ group 2 (opacity 224, inside group 1) with alpha 250 and C = 255 give
 C = 256 in exact arithmetic and 255 from the lane.
 
 Formatter. Results from the lanes enter a 16-entry buffer indexed by
-sequence number; lengths arrive in run order. When the oldest run has both,
-its record is written into the output FIFO at once. If it equals the
-previous record of the same scanline in CMYK and tag, the unpublished
-entry is rewritten with the summed length instead. The write pointer is
-published to the ``out_clk`` side only when a record differs from the one
-before it or the scanline ends, so a merge never changes a record that the
-output link may read.
+sequence number, and each length enters it under the sequence number that
+the run builder sends with it. When the oldest run has both, it passes a
+candidate register and a write stage, and its record is written into the
+output FIFO at once. If it equals the previous record of the same
+scanline in CMYK and tag, the unpublished entry is rewritten with the
+summed length instead. The write pointer is published to the ``out_clk``
+side only when a record differs from the one before it or the scanline
+ends. When a differing record enters the write stage, the formatter
+publishes what has been written so far, which may include the previous
+record's write in that cycle, so the new entry stays unpublished and open
+to a merge. A merge therefore never changes a record that the output link
+may read. The formatter counts the line ends back as their records are
+written, for the band barrier and for ``LINE_COUNT``.
 
 Output FIFO and link. A record write takes a new entry, or with
 ``record_same`` rewrites the entry written last at its own address. Only
@@ -271,8 +302,7 @@ reports its own figure.
 
 Edge latency. From the cycle in which the edge engine takes an edge to the
 cycle in which the record of the eight-layer run that opens at that edge
-is first written into the output FIFO, with the next edge one cycle later
-and a free lane:
+is first written into the output FIFO, with a free lane:
 
 .. list-table::
    :header-rows: 1
@@ -292,11 +322,19 @@ and a free lane:
    * - total (target at most 21)
      - 18
 
+The edge engine takes the edge in cycle T and registers it with its
+last-edge flag, the run builder loads the snapshot in cycle T + 1, and the
+lane sees ``snap_valid`` in cycle T + 2. A result whose ``res_valid`` is
+high in cycle R enters the formatter's buffer at the end of R, reaches the
+candidate register in R + 1 and the write stage in R + 2, and is written
+in R + 3 if the output FIFO has room.
+
 The testbench cannot see inside the chip, so it measures this in ``bist``
 mode, where every domain runs on ``core_clk`` and every crossing has a
 fixed latency. It subtracts the front latency F (from the core clock edge
-that samples the span's last link word to the edge engine's take) and the
-back latency B (from the record write to the edge that drives the record's
+that samples the last link word of the packet behind the span to the edge
+engine's take, because a start waits for that packet) and the back
+latency B (from the record write to the edge that drives the record's
 first word onto ``out_data``) from the time between the two pins. F and B
 are fixed by the RTL and checked by our own latency script
 (``scripts/check_latency``), which probes the two internal events.
@@ -306,9 +344,11 @@ the eighth edge after the one that samples a packet's last link word: one
 edge each for assembly, the macro's write registers, the read request, the
 macro read, the read data register and the read queue, and two for the
 pointer synchronizer. The decoder can take the packet at the ninth edge,
-and its own cycles complete F. B is 8 cycles, so a record that is written
-and published in cycle n has its first word on ``out_data`` from the edge
-at the end of cycle n + 7 (the published pointer's register, two
+and its own cycles complete F. The decoder registers the packet as an
+item in the cycle that it takes it, and the edge engine takes a start two
+cycles after the decoder has taken the packet behind it. B is 8 cycles,
+so a record that is written and published in cycle n has its first word
+on ``out_data`` from the edge at the end of cycle n + 7 (the published pointer's register, two
 synchronizer stages, the read request, the macro read, the read data
 register, the read queue and the link's output register). A record
 published later than it was written counts from its publish.
