@@ -96,15 +96,64 @@ modes = ["shift", "bist"]
 reason = "in test mode every domain reset bypasses its synchronizer and comes straight from rst_n, which the tester drives against core_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func"]
+reason = "the SPI frame logic takes rst_n without a synchronizer, because spi_sclk runs only inside frames and a frame starts after rst_n has risen, so the release never meets an edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through a two-flop synchronizer in each domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.input_soft_reset"]
+reason = "the input soft reset enters the input side's reset synchronizer, whose flops it clears"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["out_pause"]
 reason = "the print engine's pause request, asynchronous at the pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.command"]
+to = ["u_core.u_regs.u_read_sync.stage1"]
+reason = "the read request bit of the SPI command, held for the rest of the frame"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_span_fifo.write_gray", "u_core.u_span_fifo.write_binary[9]", "u_core.u_span_fifo.u_read_port.read_gray", "u_core.u_out_fifo.publish_gray", "u_core.u_out_fifo.u_read_port.read_gray"]
+reason = "FIFO pointers in Gray code, one bit changing per step; the top bit of the write pointer is shared with its binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_framing_crossing.request", "u_core.u_framing_crossing.acknowledge", "u_core.u_overflow_crossing.request", "u_core.u_overflow_crossing.acknowledge", "u_core.u_regs.spi_read_ack", "u_core.u_spi.write_toggle"]
+reason = "request and acknowledge toggles of the event crossings and the SPI handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.output_soft_reset", "u_core.u_clock_reset.out_hold"]
+reason = "the output soft reset and its record-boundary hold, level signals between core_clk and out_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.command", "u_core.u_spi.write_address", "u_core.u_spi.write_data"]
+reason = "SPI address and data, held in the spi_sclk domain until the synchronized request or write toggle has been taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.spi_read_data"]
+reason = "read data, held while the acknowledge is up and loaded into the SPI shift register only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_bist.bist_run_out", "u_core.u_span_fifo.u_ram.u_bist.*", "u_core.u_out_fifo.u_ram.u_bist.*"]
+modes = ["func"]
+reason = "the FIFO collars drive the link-side BIST pins and report done and fail; all of it moves only in bist mode, where every port runs on core_clk"
 
 # Scan
 [[inserted]]
