@@ -447,7 +447,9 @@ Test
 ----
 
 Eight scan chains run from ``in_data[7:0]`` to ``out_data[7:0]``, with a
-test-mode mux in front of each scan-out pad. Each lane carries eight
+test mux in front of each scan-out pad. The muxes select on ``scan_en``,
+so the pads carry the chains only in ``shift``, and the output link keeps
+whole words in ``bist`` mode, where the latency is measured. Each lane carries eight
 segments, one per chain, so every chain passes through every lane and the
 balance holds at any lane count. Top segments are sized so that all eight
 chains are within 5% of each other. Clock gates are ``sg13g2_slgcp_1``
