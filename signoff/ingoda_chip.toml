@@ -72,6 +72,11 @@ modes = ["shift", "bist"]
 input_pct = [20, 30]
 output_ns = [0.0, 0.0]
 
+# Output pads into the board's load
+[[timing.macro_pin]]
+name = ["u_pad_*_out_data*/pad", "u_pad_*_out_valid/pad", "u_pad_*_out_clk_fwd/pad", "u_pad_*_in_afull/pad", "u_pad_*_spi_miso/pad", "u_pad_*_irq/pad", "u_pad_*_bist_done/pad", "u_pad_*_bist_fail/pad"]
+reason = "the board's 10 pF lies beyond the output pads' max_capacitance of 2.6 pF but inside their delay tables, which reach 15 pF (16 mA) and 30 pF (30 mA)"
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
