@@ -53,29 +53,27 @@ Chip outline
 
 The outline is fixed by the starting utilization of 56%: the standard-cell
 area of both levels as synthesized, with scan flops and without ABC's
-buffers, for every lane copy, plus the SRAM area, over the core area.
+buffers, for every lane copy, plus the SRAM area, over the core area. The
+chip level's figure comes from its own synthesis with the lanes as black
+boxes (23,650 cells, 3,621 of them flops and 3,214 tie cells).
 
 =====================================  ==============  ==============
 Item                                   Count           Area (um2)
 =====================================  ==============  ==============
-Lane cells                             4 x 160,527     642,109
-Attribute SRAMs (1P 512x64)            4 x 150,102     600,408
-FIFO SRAMs (2P 512x32)                 4 x 150,650     602,601
-Chip-level cells (estimate)            13,000 cells    205,000
-Total                                                  2,050,117
-Core at 56%                                            3,660,923
+Chip-level cells                       23,650          399,946
+Lane cells                             4 x 10,211      642,109
+Attribute SRAMs (1P 512x64)            4               600,410
+FIFO SRAMs (2P 512x32)                 4               602,601
+Total                                                  2,245,065
+Core at 56%                                            4,009,045
 =====================================  ==============  ==============
 
-The chip-level figure is the plan's 13,000 cells at the lane's 15.7 um2 a
-cell, because ``ingoda_core`` has not been synthesized yet. It will be
-replaced by the synthesized area, and the outline redrawn, at RTL freeze.
-
-We round the core to 1912.8 um (3,985 sites) by 506 rows (1912.68 um),
-56.0% at the figures above. Around it we need the seal ring and bond pads
-(140 um), the pads (180 um) and the core ring, so the core starts 360.48 um
+We round the core to 2002.56 um (4,172 sites) by 530 rows (2003.40 um),
+which gives 55.96%. Around it we need the seal ring and bond pads
+(140 um), the pads (180 um) and the core ring, so the core starts 361.44 um
 in from the die's west edge and 362.88 um (a row boundary) from the south
-edge. The die is 2634.24 um square, a multiple of both the 0.48 um and the
-0.42 um track pitch. The north side's 19 pads need 1520 um of the 1994 um
+edge. The die is 2724.96 um square, a multiple of both the 0.48 um and the
+0.42 um track pitch. The north side's 19 pads need 1520 um of the 2085 um
 that the pad row offers, so the die is set by the core, not by the pads.
 
 Chip floorplan
@@ -92,25 +90,25 @@ The lanes stand in two columns below a 120 um bus band, flush with the
 west and east core edges, with 20 um between the two lanes of a column.
 The west column takes the first half of the lanes by name (the extra one
 at an odd count), and the east copies are mirrored (MY), so every lane's
-pins face the spine.
+pins face the spine. Lane corners are snapped down to the 0.42 um track
+pitch, so that the lanes' pins stay on the chip's tracks.
 
 =====================================  ==============
 Region                                 Size (um)
 =====================================  ==============
 FIFO sandwich                          685.49 x 599.54
-Centre between the sandwiches          541.82 wide
+Centre between the sandwiches          631.58 wide
 Bus band                               120 tall
 Lane column                            806.4 x 1101.08
-Spine                                  300 wide
-South band                             92 tall
+Spine                                  389.76 wide
+South band                             about 182 tall
 =====================================  ==============
 
 Keep-outs of 20 um go round every macro and lane except along the core
 edge. They are cut into the rows, so a channel narrower than 40 um between
 two macros has no rows at all and needs no further blockage. The south
-band is short because the lanes grew. It holds SPI, the registers, the
-memory test controller and the clock and reset logic, about 45,000 um2 at
-the plan's cell counts, against 138,000 um2 of rows.
+band holds SPI, the registers, the memory test controller and the clock
+and reset logic next to their pads.
 
 Pad ring
 --------
