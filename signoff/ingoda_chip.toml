@@ -162,10 +162,10 @@ reason = "the FIFO collars drive the link-side BIST pins and report done and fai
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_en"]
 stage = "layout"
-reason = "the flow stitches the chains after placement, and test_mode selects the chain tails onto out_data[7:0]"
+reason = "the flow stitches the chains after placement, and scan_en selects the chain tails onto out_data[7:0]"
 
 # Power on the workload's steady window
 [power]
