@@ -436,7 +436,7 @@ ungrouped objects, against the required one run every four cycles. We
 therefore keep ``LANES = 4``, the smallest count that meets the
 throughput, and the chip is about 1.9 times the planned size. The lane
 (8,878 cells against an estimate of 4,300) owes most of its size to the
-blend stage's ten 8 x 8 multipliers and five stack levels, and the chip
+blend stage's eleven 8 x 8 multipliers and five stack levels, and the chip
 level (20,438 against 13,000) to the edge engine's two 16-entry sets and
 the formatter's 16-entry buffer, which every lane can write in the same
 cycle.
