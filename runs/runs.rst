@@ -1,0 +1,107 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at placement
+with ideal clocks and parasitics estimated from placement, in ns, at the
+slow corner (setup) and at the slow and fast corners (hold, before any
+clock tree, so hold is not yet repaired). Area is the placed standard-cell
+area without fill. No run has been global-routed yet, so overflow and DRC
+are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold slow / fast
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Utilization
+     - Record
+   * - L1
+     - e6537f5
+     - lane
+     - placed
+     - +0.497
+     - 0
+     - -0.720 / -0.301
+     - not run
+     - not run
+     - 11,071
+     - 166,901
+     - 73.2%
+     - `L1 <lane_place_1.rst>`_
+   * - C1
+     - 6dae4c6
+     - chip
+     - placed
+     - -37.26
+     - -1985.6
+     - -0.689 / -0.281
+     - not run
+     - not run
+     - 26,510
+     - 423,169
+     - 69.0%
+     - `C1 <chip_place_1.rst>`_
+   * - L2
+     - 7d805c1
+     - lane
+     - placed
+     - +0.249
+     - 0
+     - -0.719 / -0.300
+     - not run
+     - not run
+     - 10,124
+     - 160,819
+     - 71.8%
+     - `L2 and C2 <resets.rst>`_
+   * - C2
+     - 7d805c1
+     - chip
+     - placed
+     - -37.38
+     - -1952.1
+     - -0.689 / -0.281
+     - not run
+     - not run
+     - 24,466
+     - 408,527
+     - 68.7%
+     - `L2 and C2 <resets.rst>`_
+   * - C3
+     - 7d805c1
+     - chip
+     - placed
+     - -34.41
+     - -1751.6
+     - -0.687 / -0.280
+     - not run
+     - not run
+     - 24,341
+     - 406,680
+     - 68.6%
+     - `C3 and C4 <chip_flow_sdc.rst>`_
+   * - C4
+     - e98af88
+     - chip
+     - placed
+     - -1.000
+     - -2.274
+     - -0.680 / -0.277
+     - not run
+     - not run
+     - 24,323
+     - 405,887
+     - 68.6%
+     - `C3 and C4 <chip_flow_sdc.rst>`_
+
+Utilization is cells and macros over the core. Runs L1 and C1 also set the
+outlines (doc/floorplan.rst).
