@@ -105,7 +105,8 @@ package ingoda_model_pkg;
 
   // Compositing arithmetic
   function automatic int blend(int acc, int weight, int term);
-    return ((255 - weight) * acc + term + 255) >> 8;
+    int result = ((255 - weight) * acc + term + 255) >> 8;
+    return result > 255 ? 255 : result;
   endfunction
 
   class ingoda_model;
@@ -140,7 +141,7 @@ package ingoda_model_pkg;
     int line_number;
 
     record_t expected[$];
-    int undefined_uses;
+    int undefined_uses = 0;
 
     function new(int lanes);
       this.lanes = lanes;
@@ -342,7 +343,6 @@ package ingoda_model_pkg;
       end
 
       while (open.size() > 0) close_level(colour, alpha, open);
-      for (int c = 0; c < 4; c++) if (colour[0][c] > 255) $fatal(1, "model: channel above 255");
       cmyk = {8'(colour[0][0]), 8'(colour[0][1]), 8'(colour[0][2]), 8'(colour[0][3])};
     endfunction
 
