@@ -77,13 +77,14 @@
       "+test=grouped",
       "+test=latency",
       "+test=bist",
-      "+test=bist_fail",
+      "+test=bist_fail +sram_fault=u_span_fifo.u_ram.u_ram_1",
       "+test=errors",
       "+test=limits",
       "+test=band",
       "+test=resets",
       "+test=soft_resets",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -490,8 +490,11 @@ whole words in ``bist`` mode, where the latency is measured. Each lane carries e
 segments, one per chain, so every chain passes through every lane and the
 balance holds at any lane count. Top segments are sized so that all eight
 chains are within 5% of each other. Clock gates are ``sg13g2_slgcp_1``
-behind the ``clock_gate`` wrapper, with ``test_mode`` on their test
-enable. In test mode the domain resets bypass their synchronizers and the
+behind the ``clock_gate`` wrapper. Their test enable is ``test_mode``
+and ``scan_en`` together, so every gated register is clocked while the
+chains shift, and the gates keep their function in ``bist`` mode, where the
+chip still composites (with ``test_mode`` alone the lane's snapshot
+buffers would reload on every cycle there). In test mode the domain resets bypass their synchronizers and the
 soft resets are held off, so a bit shifting through a synchronizer or a
 control register never clears a chain. The tester holds ``rst_n`` high
 while it shifts.
