@@ -6,7 +6,8 @@ requirements, and a second set of cases came from a later reading of the
 plan. Each row gives the failing case in short, its severity, the fix that
 the specification now carries, and the test or run that shows it holds.
 Bench runs are named by their ``+test=`` argument (see the verification
-plan). A run that has not been made yet is marked as planned.
+plan); every bench run named here passes on the RTL of the commit that
+the README names. A run that has not been made yet is marked as planned.
 
 First review
 ------------
@@ -75,7 +76,7 @@ First review
      - serious
      - Packet-start bit in every input word; output soft resets wait for a
        record boundary.
-     - bench ``resets``
+     - bench ``resets`` and ``soft_resets``
    * - R8
      - The SPI reset synchronizer eats the first two bits of the first
        frame after every reset.
@@ -100,7 +101,7 @@ First review
        object.
      - minor
      - Ends before starts at equal x.
-     - bench ``limits`` (sixteen objects handing over at one x)
+     - bench ``errors`` (sixteen objects handing over at one x)
    * - R12
      - Results can pile up at the formatter with no way to stall the
        lanes.
@@ -161,7 +162,8 @@ Second review
      - The controller starts the collars from a two-flop synchronized copy
        of ``rst_n``; until then every memory test register holds its
        reset value.
-     - bench ``bist``; four-state reset simulation (planned)
+     - bench ``bist`` and ``bist_fail``; four-state reset simulation
+       (planned)
    * - S3
      - Nothing tells a lane which group contains which, so nested group
        opacities cannot be applied.
@@ -182,4 +184,4 @@ Second review
      - serious
      - Three words in consecutive cycles, pause and soft resets only
        between records; the engine discards a record cut by ``rst_n``.
-     - bench ``resets``
+     - bench ``resets`` and ``soft_resets``
