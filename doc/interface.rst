@@ -278,8 +278,9 @@ start x. A span covers the pixels from start x up to end x - 1.
    * - ``span_width``
      - end x is greater than the page width
    * - ``span_order``
-     - start x is less than the start x of the previous span accepted
-       in the same scanline
+     - start x is less than the start x of the previous span of the
+       same scanline that passed the checks above (a span dropped for
+       ``object_overflow`` still counts)
    * - ``object_overflow``
      - sixteen spans already cover start x once every span ending at or
        before start x has been removed

@@ -369,11 +369,12 @@ pins and the drain of the last compare. The controller starts the collars
 4 cycles after ``rst_n`` rises and registers the result one cycle after the
 last collar is done, against the limit of 12,000.
 
-Span FIFO threshold. ``in_afull`` rises with 16 entries free. After it
-rises, the host's synchronizer takes up to 3 ``in_clk`` cycles and the host
-may start packets for 8 more; with at least one word per packet that is at
-most 11 packets, and the pointer crossing adds up to 3 more. The write
-side sees the read pointer late, so it never undercounts the free space.
+Span FIFO threshold. ``in_afull`` rises with 16 entries free. The host
+may start packets for 8 ``in_clk`` cycles after it rises, its own
+synchronizer included, and with at least one word per packet that is at
+most 8 packets, plus one that completes from words already on the link.
+The write side sees the read pointer late, so it never undercounts the
+free space, and the 16 entries leave room for the pointer crossing too.
 
 Output pause. ``out_pause`` passes a two-flop synchronizer on ``out_clk``
 and is read only between records, so after it rises the chip may finish

@@ -256,14 +256,16 @@ package ingoda_model_pkg;
       if (end_x <= start_x) status[BIT_SPAN_EMPTY] = 1;
       else if (end_x > line_width) status[BIT_SPAN_WIDTH] = 1;
       else if (start_x < last_start) status[BIT_SPAN_ORDER] = 1;
-      else if (covering >= MAX_LAYERS) status[BIT_OBJECT_OVERFLOW] = 1;
       else begin
-        span_t s;
-        s.object = object;
-        s.start_x = start_x;
-        s.end_x = end_x;
-        spans.push_back(s);
         last_start = start_x;
+        if (covering >= MAX_LAYERS) status[BIT_OBJECT_OVERFLOW] = 1;
+        else begin
+          span_t s;
+          s.object = object;
+          s.start_x = start_x;
+          s.end_x = end_x;
+          spans.push_back(s);
+        end
       end
     endfunction
 
