@@ -118,7 +118,7 @@ SIGNOFF_LANE := signoff/ingoda_lane.toml
 SIGNOFF_CHIP := signoff/ingoda_chip.toml
 
 ci:
-	signoff run $(SIGNOFF_CHIP) --only lock,design,bench --out build/signoff_ci/ingoda_chip
+	signoff run $(SIGNOFF_CHIP) --only lock,design,bench,mutants --out build/signoff_ci/ingoda_chip
 	$(MAKE) --no-print-directory ingoda_lane-place
 	$(MAKE) --no-print-directory check-floorplan-ingoda_lane check-floorplan-bad
 	signoff run $(SIGNOFF_LANE) --early $(LANE_RESULTS)/3_place.odb

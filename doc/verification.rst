@@ -228,8 +228,63 @@ its scanline, so its record is published as soon as it is written and the
 back latency does not depend on a neighbour. The bench subtracts the front
 latency F = 11 (last word sampled to the edge engine's take) and the back
 latency B = 8 (record write to the first word on ``out_data``), which the
-RTL fixes and ``scripts/check_latency`` measures on internal events. They
-are ``FRONT_LATENCY`` and ``BACK_LATENCY`` in ``tb/ingoda_tb.sv``.
+RTL fixes. They are ``FRONT_LATENCY`` and ``BACK_LATENCY`` in
+``tb/ingoda_tb.sv``. The bench gives 20 cycles where the pipeline takes 18,
+because the record before the measured one still occupies the output link
+(see the specification's budgets), so the figure is an upper bound. No
+script in the repository checks F and B on internal events yet.
+
+Results
+-------
+
+``signoff run signoff/ingoda_chip.toml --only lock,design,bench,mutants``
+on the commit that the README names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - bench
+     - all twelve runs pass (18 of 18 items)
+   * - ``cycles_per_run``
+     - 4.000 (``func_cycles_per_run`` 4.001)
+   * - ``grouped_cycles_per_run``
+     - 7.593
+   * - ``edge_latency``
+     - 20
+   * - ``bist_cycles``
+     - 5,130
+   * - mutants
+     - 26 of 30 caught over all modules, 19 of 20 in control logic
+
+The bench fails the workload when the rate exceeds four cycles a run, and
+whenever ``out_clk_fwd`` leaves the phase of ``out_clk`` in ``func`` mode.
+Both checks came from mutants that had survived (a lane whose
+``snap_ready`` stuck at 0, and an inverted forwarding mux). Five mutants
+still survive and have no test yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run sees it
+   * - ``formatter.result_tag`` never reset
+     - The register is written before any record reads it.
+   * - one address bit of a lane's memory test collar inverted
+     - The march still visits every word, in another order, and the
+       stuck-at faults of the macro models are found in any order.
+   * - the clock of one snapshot bank's gate inverted
+     - In zero-delay simulation the bank still loads the stable
+       snapshot, half a cycle off.
+   * - one bit of a lane's attribute address inverted
+     - Reads and writes of that lane move together, so the copy stays
+       consistent.
+   * - a parent-table write enabled on every decoder cycle
+     - Not analysed yet; a nested group whose parent entry is followed by
+       other packets before its attributes should show it.
+
+Coverage has not been measured yet.
 
 Review findings
 ---------------

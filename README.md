@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the specification checks and the testbench through
-`signoff run signoff/ingoda_chip.toml --only lock,design,bench`, the
+`signoff run signoff/ingoda_chip.toml --only lock,design,bench,mutants`, the
 lane's flow through placement with its floorplan check, the chip's
 synthesis on the lane's views, and `signoff run --early` on both levels.
 
