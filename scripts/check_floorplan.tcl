@@ -117,6 +117,61 @@ if { $intruders == 0 } {
   fail "[expr { $intruders - 5 }] more cells inside keep-outs"
 }
 
+# Macros legal: inside the die, on the manufacturing grid, apart
+set grid [$tech getManufacturingGrid]
+set illegal 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  lassign [$macro getLocation] x y
+  if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+       [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {
+    fail "macro [$macro getName] is not inside the die"
+    incr illegal
+  }
+  if { $x % $grid != 0 || $y % $grid != 0 } {
+    fail "macro [$macro getName] at ([um $x], [um $y]) is not on the manufacturing grid"
+    incr illegal
+  }
+  foreach other $macros {
+    if { $other == $macro || [$other getName] < [$macro getName] } {
+      continue
+    }
+    set zone [$other getBBox]
+    if { [$box xMax] > [$zone xMin] && [$box xMin] < [$zone xMax] &&
+         [$box yMax] > [$zone yMin] && [$box yMin] < [$zone yMax] } {
+      fail "macros [$macro getName] and [$other getName] overlap"
+      incr illegal
+    }
+  }
+}
+if { $illegal == 0 } {
+  pass "[llength $macros] macros inside the die, on the grid and apart"
+}
+
+# Supply pins
+# Every power and ground pin of every instance must be on a supply net.
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type != "POWER" && $type != "GROUND" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != $type } {
+      incr unconnected
+      if { $unconnected <= 5 } {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+if { $unconnected == 0 } {
+  pass "every supply pin on a supply net"
+} elseif { $unconnected > 5 } {
+  fail "[expr { $unconnected - 5 }] more supply pins unconnected"
+}
+
 # Area of standard cells and macros in one block
 proc block_areas { block } {
   set cells 0.0

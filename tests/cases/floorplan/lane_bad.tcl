@@ -1,4 +1,5 @@
-# Placed lane with the SRAM flipped, one cell in its keep-out and one pin moved north
+# Placed lane with the SRAM flipped and off the grid, one of its supply pins
+# cut, one cell in its keep-out and one pin moved north
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -8,8 +9,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     $inst setOrient MX
     lassign [$inst getLocation] x y
-    $inst setLocation $x [expr { $y + $bottom - [[$inst getBBox] yMin] }]
+    $inst setLocation [expr { $x + 1 }] [expr { $y + $bottom - [[$inst getBBox] yMin] }]
     set sram_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] == "GROUND" } {
+        $iterm disconnect
+        break
+      }
+    }
   }
 }
 
