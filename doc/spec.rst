@@ -420,7 +420,7 @@ macros. It may be 3 to 5, and the plan was to choose the value that brings
 the chip nearest 30,000 standard cells. The first synthesis of the full RTL
 (the flow's Yosys, ABC in area mode, every flop with its reset; buffers,
 tie cells, macros and pads aside, counted by ``scripts/count_cells.py``)
-gave these counts:
+gave these counts (RTL of commit aac7c90):
 
 .. list-table::
    :header-rows: 1
@@ -428,22 +428,22 @@ gave these counts:
    * - Level
      - Cells
    * - ``ingoda_lane``, one copy
-     - 8,878
+     - 9,098
    * - ``ingoda_chip`` without the lanes
      - 20,438
    * - total at LANES = 3
-     - 47,072
+     - 47,732
    * - total at LANES = 4
-     - 55,950
+     - 56,830
    * - total at LANES = 5
-     - 64,828
+     - 65,928
 
 No lane count reaches 30,000, and three lanes would come nearest. Three
 lanes, however, give one run every 16 / 3 = 5.3 cycles for sixteen
 ungrouped objects, against the required one run every four cycles. We
 therefore keep ``LANES = 4``, the smallest count that meets the
 throughput, and the chip is about 1.9 times the planned size. The lane
-(8,878 cells against an estimate of 4,300) owes most of its size to the
+(9,098 cells against an estimate of 4,300) owes most of its size to the
 blend stage's eleven 8 x 8 multipliers and five stack levels, and the chip
 level (20,438 against 13,000) to the edge engine's two 16-entry sets and
 the formatter's 16-entry buffer, which every lane can write in the same
