@@ -102,6 +102,32 @@ are not measured.
      - 405,887
      - 68.6%
      - `C3 and C4 <chip_flow_sdc.rst>`_
+   * - L3
+     - 2b0b150
+     - lane
+     - placed
+     - +0.321
+     - 0
+     - -0.721 / -0.301
+     - not run
+     - not run
+     - 10,279
+     - 161,340
+     - 72.0%
+     - `L3 and C5 <gates_and_supplies.rst>`_
+   * - C5
+     - 2b0b150
+     - chip
+     - placed
+     - -0.716
+     - -2.171
+     - -0.690 / -0.281
+     - not run
+     - not run
+     - 24,363
+     - 406,114
+     - 68.6%
+     - `L3 and C5 <gates_and_supplies.rst>`_
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).
