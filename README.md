@@ -9,26 +9,30 @@ engine. It is a full chip in IHP SG13G2 at 117.5 MHz: a 72-pad ring, four
 compositing lanes hardened as one partition (`ingoda_lane`), eight SRAMs,
 SPI control, scan and memory BIST.
 
-![Chip after placement (run C4)](runs/ingoda_chip_placed.png)
+![Chip after placement (run C5)](runs/ingoda_chip_placed.png)
 
 The design is **not signed off**. It has been synthesized and placed at
-both levels; clock trees, routing, GDS and the sign-off runs come next.
-Figures below are from commit e98af88 (RTL 7d805c1) unless the table says
-otherwise.
+both levels, and its testbench passes; clock trees, scan stitching,
+routing, GDS and the sign-off runs come next. Figures below are from
+commit 2b0b150 (runs L3 and C5 in `runs/runs.rst`, and the bench and
+mutant runs of `doc/verification.rst`).
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | lane placed WNS +0.249 ns; chip placed core_clk +1.00 ns, link outputs -1.00 ns with ideal clocks | runs L2, C4 (placement, not sign-off) |
+| Core clock, slow corner | 8.51 ns | placed, ideal clocks: lane WNS +0.321 ns; chip core_clk +0.99 ns, link outputs -0.72 ns (the forwarded clock's pad is not counted before the tree) | runs L3, C5 (placement, not sign-off) |
 | Hold at slow and fast | 0 | not repaired yet (no clock tree) | |
-| Cycles per run, 16 objects | 4.0 | open: the workload run fails on the RTL | bench `workload` |
+| Cycles per run, 16 objects | 4.0 | 4.000 | bench `workload` |
+| Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
+| Edge latency | 21 cycles | 20 at the pins (an upper bound; 18 in the pipeline) | bench `latency` |
 | Memory test cycles | 12,000 | 5,130 | bench `bist` |
-| Edge latency | 21 cycles | 18 by the pipeline's stage count; bench figure open | doc/spec.rst, bench `latency` |
-| Starting utilization | 56% | 55.96% on the first netlist, 54.6% on the current one | doc/floorplan.rst, `make check-floorplan` |
-| Standard cells | about 30,000 | 55,950 at LANES = 4 (20,438 chip level, 8,878 per lane) | doc/spec.rst, `scripts/count_cells.py` |
+| Mutants | 85% and 70% | 26 of 30, 19 of 20 | `signoff run --only mutants` |
+| Starting utilization | 56% | 55.96% on the first netlist; 54.8% for the current one on that outline | doc/floorplan.rst, `make check-floorplan` |
+| Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane) | doc/spec.rst, `scripts/count_cells.py` |
 | Static IR drop | 3% (1% lane, 2% chip) | not run | |
 | Scan chains within 5% | 5% | chains not stitched yet | |
+| Coverage | 90% | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Closed and open
@@ -37,23 +41,28 @@ Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`),
   floorplan (`doc/floorplan.rst`), verification plan
   (`doc/verification.rst`) and the design review table
-  (`doc/design_review.rst`).
-- Full RTL of every unit at full size, a reference model and a
-  self-checking chip testbench with eleven runs.
+  (`doc/design_review.rst`), with every case of both reviews fixed and
+  its bench run passing.
+- Full RTL of every unit at full size, the reference model and the
+  self-checking chip testbench: all twelve runs pass, and the mutant
+  check passes; both run in CI.
 - Constraints for both levels in `func`, `shift` and `bist`;
   `signoff run --early` passes its checks at both levels.
 - Both levels placed on the designed floorplan, which the floorplan check
-  holds to its targets.
+  holds to its targets (layers, keep-outs, macro legality and
+  orientation, supplies, pins, pad order, starting utilization).
 
-Open (see `signoff/pending`, `tb/pending` and `runs/`):
-- Testbench runs that fail on the RTL (listed in `tb/pending`), and
-  mutants and coverage, which follow a passing bench.
+Open (see `signoff/pending`, `runs/` and the verification plan):
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
-  lane count").
-- Scan stitching, clock trees, routing, GDS, and every sign-off check that
-  needs a layout: timing with parasitics, power, IR drop, DRC and LVS.
+  lane count"); LANES stays at 4 because three lanes miss the throughput.
+- Five surviving mutants without a test (listed in the verification
+  plan), coverage and gate-level simulation.
+- Scan stitching, clock trees with the macro clock lead, routing, GDS,
+  and every sign-off check that needs a layout: timing with parasitics,
+  power, IR drop, DRC and LVS. The outline is redrawn at RTL freeze.
 - The project's own scripts for scan shift, the four-state reset
-  simulation, flat timing, supply current and macro pins.
+  simulation, flat timing, internal latencies, supply current and macro
+  pins.
 
 ## Build and test
 
