@@ -40,5 +40,19 @@ The chip's worst core_clk path is now the output FIFO's macro read into
 its read-data register (6.92 ns of 7.91 ns), which the planned macro
 clock lead will shorten. The forwarded-clock outputs remain the only
 negative group, for the reason given in run C4: with ideal clocks the
-forwarded clock's own pad is not counted. The floorplan check reads the
+forwarded clock's own pad is not counted. To size that, we read the
+forwarded clock's own arcs on this database at the slow corner
+(``report_dcalc``): the forwarding mux, S to X, 1.18 ns into the pad's
+input, and the 30 mA pad, c2p to pad, 4.24 ns at 10 pF. With that 5.42 ns
+given to ``out_clk_fwd`` as its source latency in a scratch session (not
+in the flow), the link outputs meet setup with 4.70 ns to spare:
+
+::
+
+   out_data[11] (output)                  10.66    5.96    4.70 (MET)
+   out_valid (output)                     10.66    5.77    4.89 (MET)
+
+This is an estimate with ideal clocks on both sides. Hold against the
+forwarded clock at the fast corner was not estimated; it is judged after
+the clock tree. The floorplan check reads the
 starting utilization of this netlist as 54.8% on the outline of run C1.

@@ -21,7 +21,7 @@ mutant runs of `doc/verification.rst`).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | placed, ideal clocks: lane WNS +0.321 ns; chip core_clk +0.99 ns, link outputs -0.72 ns (the forwarded clock's pad is not counted before the tree) | runs L3, C5 (placement, not sign-off) |
+| Core clock, slow corner | 8.51 ns | placed, ideal clocks: lane WNS +0.321 ns; chip core_clk +0.99 ns, link outputs -0.72 ns, +4.70 ns once the forwarded clock's own 5.42 ns of mux and pad are counted (an estimate; run C5) | runs L3, C5 (placement, not sign-off) |
 | Hold at slow and fast | 0 | not repaired yet (no clock tree) | |
 | Cycles per run, 16 objects | 4.0 | 4.000 | bench `workload` |
 | Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
