@@ -95,8 +95,9 @@ Runs
    * - ``grouped``
      - func, bist
      - An opaque object (C = 200) in a 50% group inside a 50% group gives
-       C = 50, and in a sibling 50% group gives C = 100. Random group trees
-       up to five deep, with ``group_depth``. Then sixteen objects in
+       C = 50, and in a sibling 50% group gives C = 100. All fifteen groups
+       in chains of four, each with a member. Random group trees up to five
+       deep, with ``group_depth``. Then sixteen objects in
        groups of four inside groups of sixteen in ``bist``, with
        ``grouped_cycles_per_run``.
      - R3, S3
@@ -256,13 +257,16 @@ on the commit that the README names:
    * - ``bist_cycles``
      - 5,130
    * - mutants
-     - 26 of 30 caught over all modules, 19 of 20 in control logic
+     - 26 of 30 caught over all modules, 20 of 20 in control logic
 
 The bench fails the workload when the rate exceeds four cycles a run, and
 whenever ``out_clk_fwd`` leaves the phase of ``out_clk`` in ``func`` mode.
-Both checks came from mutants that had survived (a lane whose
-``snap_ready`` stuck at 0, and an inverted forwarding mux). Five mutants
-still survive and have no test yet:
+The grouped run also fills all fifteen group entries in chains of four,
+with attribute words whose bits under a group packet's parent field are
+all ones. These checks came from mutants that had survived (a lane whose
+``snap_ready`` stuck at 0, an inverted forwarding mux, and a parent entry
+written on every decoder cycle). Four mutants still survive and have no
+test yet:
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +284,6 @@ still survive and have no test yet:
    * - one bit of a lane's attribute address inverted
      - Reads and writes of that lane move together, so the copy stays
        consistent.
-   * - a parent-table write enabled on every decoder cycle
-     - Not analysed yet; a nested group whose parent entry is followed by
-       other packets before its attributes should show it.
 
 Coverage has not been measured yet.
 

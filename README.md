@@ -27,7 +27,7 @@ mutant runs of `doc/verification.rst`).
 | Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
 | Edge latency | 21 cycles | 20 at the pins (an upper bound; 18 in the pipeline) | bench `latency` |
 | Memory test cycles | 12,000 | 5,130 | bench `bist` |
-| Mutants | 85% and 70% | 26 of 30, 19 of 20 | `signoff run --only mutants` |
+| Mutants | 85% and 70% | 26 of 30, 20 of 20 | `signoff run --only mutants` |
 | Starting utilization | 56% | 55.96% on the first netlist; 54.8% for the current one on that outline | doc/floorplan.rst, `make check-floorplan` |
 | Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane) | doc/spec.rst, `scripts/count_cells.py` |
 | Static IR drop | 3% (1% lane, 2% chip) | not run | |
@@ -55,7 +55,7 @@ Closed:
 Open (see `signoff/pending`, `runs/` and the verification plan):
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
   lane count"); LANES stays at 4 because three lanes miss the throughput.
-- Five surviving mutants without a test (listed in the verification
+- Four surviving mutants without a test (listed in the verification
   plan), coverage and gate-level simulation.
 - Scan stitching, clock trees with the macro clock lead, routing, GDS,
   and every sign-off check that needs a layout: timing with parasitics,
