@@ -13,9 +13,10 @@ SPI control, scan and memory BIST.
 
 The design is **not signed off**. It has been synthesized and placed at
 both levels, and its testbench passes; clock trees, scan stitching,
-routing, GDS and the sign-off runs come next. Figures below are from
-commit 2b0b150 (runs L3 and C5 in `runs/runs.rst`, and the bench and
-mutant runs of `doc/verification.rst`).
+routing, GDS and the sign-off runs come next. Placement figures are from
+commit 2b0b150 (runs L3 and C5 in `runs/runs.rst`); the bench and mutant
+figures are from commit 13850ea (`doc/verification.rst`), whose RTL and
+flow are those of 2b0b150.
 
 ## Targets
 
