@@ -111,6 +111,9 @@ check-floorplan-bad:
 	done < $(BAD_FLOORPLAN).expected
 	@echo "check_floorplan fails on $(BAD_FLOORPLAN) as expected"
 
+# Own checks and simulations, one fragment a topic
+-include mk/*.mk
+
 # Continuous integration
 # The lane goes through placement and its floorplan check, the chip through
 # synthesis on the lane's views, and signoff judges each level early.
