@@ -23,6 +23,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES)
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+LANE_RESULTS := $(call results,ingoda_lane)
+LANE_ABSTRACT := $(BUILD)/ingoda_lane/abstract
 
 .PHONY: all platform lane chip abstract clean-platform check-floorplan check-floorplan-bad ci
 all: lane abstract chip
@@ -44,12 +46,30 @@ clean-platform:
 	rm -rf $(BUILD)/platform
 
 # Stages per level
+# ORFS goes by file dates, so each stage keeps a stamp of its inputs'
+# content and of the stage before it, and is cleaned and run again when
+# that changes. Every level reads the RTL, its constraints, its settings and
+# the flow scripts; the chip also reads the lane's views, from the clock
+# tree on the lane's insertion delay, and at the end the lane's GDS.
+level_inputs = rtl/*.sv designs/$(1).json constraints/$(1)/*.sdc flow/$(1)/config.mk \
+	flow/scripts/*.tcl /opt/signoff/sdc.tcl $(PLATFORM_STAMP)
+LANE_VIEWS = $(LANE_ABSTRACT)/ingoda_lane.lef $(LANE_ABSTRACT)/ingoda_lane_fast.lib \
+	$(LANE_ABSTRACT)/ingoda_lane_typ.lib $(LANE_ABSTRACT)/ingoda_lane_slow.lib
+stage_inputs_ingoda_lane =
+stage_inputs_ingoda_chip = $(LANE_VIEWS) \
+	$(if $(filter cts route finish,$(1)),$(LANE_RESULTS)/clock_latency.txt) \
+	$(if $(filter finish,$(1)),$(LANE_RESULTS)/6_final.gds)
+stamp = $(BUILD)/$(1)/stamps/$(2)
+
 define level_rules
 .PHONY: $(1)-$(2) clean-$(1)-$(2)
-$(1)-$(2): $(PLATFORM_STAMP) $(3)
-	$$(call orfs,$(1)) $(2)
+$(1)-$(2): $(PLATFORM_STAMP) $(3) $(if $(4),$(1)-$(4))
+	scripts/run_stage.sh $(call stamp,$(1),$(2)) $(if $(4),$(call stamp,$(1),$(4)),-) \
+	  $(call level_inputs,$(1)) $(call stage_inputs_$(1),$(2)) -- \
+	  bash -c '$$(call orfs,$(1)) clean_$(2) && $$(call orfs,$(1)) $(2)'
 
 clean-$(1)-$(2):
+	rm -f $(call stamp,$(1),$(2))
 	$$(call orfs,$(1)) clean_$(2)
 endef
 
@@ -60,8 +80,9 @@ $(1)-report:
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_report.tcl OR_ARGS=-gui
 endef
 
-$(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_lane,$(stage),)))
-$(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_chip,$(stage),$(if $(filter synth,$(stage)),abstract,))))
+stage_before = $(if $(filter floorplan,$(1)),synth,$(if $(filter place,$(1)),floorplan,$(if $(filter cts,$(1)),place,$(if $(filter route,$(1)),cts,$(if $(filter finish,$(1)),route,)))))
+$(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_lane,$(stage),,$(call stage_before,$(stage)))))
+$(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_chip,$(stage),$(if $(filter synth,$(stage)),abstract,),$(call stage_before,$(stage)))))
 
 $(foreach level,$(LEVELS),$(eval $(call report_rule,$(level))))
 
@@ -76,12 +97,16 @@ chip: ingoda_chip-place
 # start before the lane is routed. The chip depends on the views alone and
 # never reruns the lane's flow.
 ABSTRACT_SOURCE ?= 3_place
-LANE_RESULTS := $(call results,ingoda_lane)
-LANE_ABSTRACT := $(BUILD)/ingoda_lane/abstract
 
-abstract: $(LANE_ABSTRACT)/ingoda_lane.lef
+abstract: $(PLATFORM_STAMP)
+	@test -f $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb || \
+	  { echo "The lane has no $(ABSTRACT_SOURCE).odb yet: run make lane first."; exit 1; }
+	scripts/run_stage.sh $(BUILD)/ingoda_lane/stamps/abstract - \
+	  $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb $(call level_inputs,ingoda_lane) -- \
+	  $(MAKE) --no-print-directory abstract-views
 
-$(LANE_ABSTRACT)/ingoda_lane.lef: $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb
+.PHONY: abstract-views
+abstract-views:
 	mkdir -p $(LANE_ABSTRACT)
 	for corner in fast typ slow; do \
 	  $(call orfs,ingoda_lane) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
@@ -89,9 +114,6 @@ $(LANE_ABSTRACT)/ingoda_lane.lef: $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb
 	    $(LANE_RESULTS)/ingoda_lane_$$corner.lib > $(LANE_ABSTRACT)/ingoda_lane_$$corner.lib || exit 1; \
 	done
 	cp $(LANE_RESULTS)/ingoda_lane.lef $(LANE_ABSTRACT)/
-
-$(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb:
-	@echo "The lane has no $(ABSTRACT_SOURCE).odb yet: run make lane first." && exit 1
 
 # Floorplan check
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))

@@ -53,28 +53,36 @@ Chip outline
 
 The outline is fixed by the starting utilization of 56%: the standard-cell
 area of both levels as synthesized, with scan flops and without ABC's
-buffers, for every lane copy, plus the SRAM area, over the core area. The
-chip level's figure comes from its own synthesis with the lanes as black
-boxes (23,650 cells, 3,621 of them flops and 3,214 tie cells).
+buffers, for every lane copy, plus the SRAM area, over the core area. It
+was computed from the frozen RTL. The chip level's figure comes from its
+own synthesis with the lanes as black boxes, read after scan replacement
+in the floorplan database (21,187 cells, 3,621 of them flops and 844 tie
+cells); the lane's likewise (9,234 cells, 1,281 flops).
 
 =====================================  ==============  ==============
 Item                                   Count           Area (um2)
 =====================================  ==============  ==============
-Chip-level cells                       23,650          399,946
-Lane cells                             4 x 10,211      642,109
+Chip-level cells                       21,187          381,875
+Lane cells                             4 x 9,234       613,695
 Attribute SRAMs (1P 512x64)            4               600,410
 FIFO SRAMs (2P 512x32)                 4               602,601
-Total                                                  2,245,065
-Core at 56%                                            4,009,045
+Total                                                  2,198,581
+Core at 56%                                            3,926,038
 =====================================  ==============  ==============
 
-We round the core to 2002.56 um (4,172 sites) by 530 rows (2003.40 um),
-which gives 55.96%. Around it we need the seal ring and bond pads
-(140 um), the pads (180 um) and the core ring, so the core starts 361.44 um
-in from the die's west edge and 362.88 um (a row boundary) from the south
-edge. The die is 2724.96 um square, a multiple of both the 0.48 um and the
-0.42 um track pitch. The north side's 19 pads need 1520 um of the 2085 um
-that the pad row offers, so the die is set by the core, not by the pads.
+We round the core to 1981.44 um (4,128 sites) by 524 rows (1980.72 um),
+which gives 56.02% (`make check-floorplan-ingoda_chip` prints it). Around
+it we need the seal ring and bond pads (140 um), the pads (180 um) and the
+core ring, so the core starts 361.44 um in from the die's west edge and
+362.88 um (a row boundary) from the south edge. The die is 2704.80 um
+square, a multiple of both the 0.48 um and the 0.42 um track pitch, which
+leaves 361.92 um on the east and 361.20 um on the north side. The north
+side's 19 pads need 1520 um of the 2065 um that the pad row offers, so the
+die is set by the core, not by the pads.
+
+The first outline (a 2002.56 um core and a 2724.96 um die) came from the
+trial netlist, before every flop got its reset and the FIFO read port was
+rebuilt; on it the frozen netlist reads 54.8%.
 
 Chip floorplan
 --------------
