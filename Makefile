@@ -143,9 +143,31 @@ SIGNOFF_LANE := signoff/ingoda_lane.toml
 SIGNOFF_CHIP := signoff/ingoda_chip.toml
 
 ci:
-	signoff run $(SIGNOFF_CHIP) --only lock,design,bench,mutants --out build/signoff_ci/ingoda_chip
+	signoff run $(SIGNOFF_CHIP) --only lock,design,bench,coverage,mutants --out build/signoff_ci/ingoda_chip
 	$(MAKE) --no-print-directory ingoda_lane-place
 	$(MAKE) --no-print-directory check-floorplan-ingoda_lane check-floorplan-bad
 	signoff run $(SIGNOFF_LANE) --early $(LANE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory abstract ingoda_chip-synth
 	signoff run $(SIGNOFF_CHIP) --early $(call results,ingoda_chip)/1_2_yosys.v
+
+# Sign-off
+# Both levels from their sources to GDS, the lane's views from its routed
+# database, then the sign-off of each level and the project's own checks,
+# each of which must also fail on its bad input. Every step runs, and the
+# target fails if any did.
+OWN_CHECKS := check-floorplan $(OWN_CHECK_TARGETS)
+OWN_BAD_CASES := check-floorplan-bad $(OWN_BAD_TARGETS)
+
+.PHONY: signoff layout
+layout:
+	$(MAKE) --no-print-directory ingoda_lane-finish
+	$(MAKE) --no-print-directory abstract ABSTRACT_SOURCE=6_final
+	$(MAKE) --no-print-directory ingoda_chip-finish
+	$(MAKE) --no-print-directory ingoda_chip-gds
+
+signoff: layout
+	status=0; \
+	signoff run $(SIGNOFF_LANE) -j $(NUM_CORES) --out build/signoff/ingoda_lane || status=1; \
+	signoff run $(SIGNOFF_CHIP) -j $(NUM_CORES) --out build/signoff/ingoda_chip || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(OWN_BAD_CASES) || status=1; \
+	exit $$status

@@ -449,6 +449,17 @@ level (20,438 against 13,000) to the edge engine's two 16-entry sets and
 the formatter's 16-entry buffer, which every lane can write in the same
 cycle.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit aac7c90, the last change to ``rtl/``. The
+chip's outline follows from it at 56% starting utilization: 2,198,581 um2
+of standard cells with scan and of SRAM over a core of 1981.44 um by
+1980.72 um, on a die of 2704.80 um square. The floorplan description
+(Ingoda-RIP floorplan, section "Chip outline") gives the table and the
+rounding. From now on an RTL change needs a reason from a report, a
+review or a failing test, and the README names it with its commit.
+
 Clocks and modes
 ----------------
 
