@@ -52,3 +52,6 @@ coverage-bad:
 	python3 scripts/coverage_check.py $(COVERAGE_DIR)/none.dat > $(COVERAGE_DIR)/bad_none.log; test $$? -eq 1
 	grep -q 'cannot read' $(COVERAGE_DIR)/bad_none.log
 	@echo "coverage_check fails on $(COVERAGE_BAD) and on missing data as expected"
+
+OWN_CHECK_TARGETS += coverage
+OWN_BAD_TARGETS += coverage-bad

@@ -47,3 +47,6 @@ fourstate-bad: $(FOURSTATE_DIR)/sg13g2_io.v
 	grep -qx 'FOURSTATE FAIL' $(FOURSTATE_DIR)/bad.log
 	grep -q '^ERROR at .*: bist_done is x' $(FOURSTATE_DIR)/bad.log
 	@echo "fourstate fails on $(FOURSTATE_BAD) as expected"
+
+OWN_CHECK_TARGETS += fourstate
+OWN_BAD_TARGETS += fourstate-bad
