@@ -73,11 +73,13 @@ clean-$(1)-$(2):
 	$$(call orfs,$(1)) clean_$(2)
 endef
 
-# Placed figures (placed_summary.txt) and picture, from 3_place.odb
+# Figures (STAGE_summary.txt) and picture of a stage, 3_place unless
+# REPORT_STAGE names another
+REPORT_STAGE ?= 3_place
 define report_rule
 .PHONY: $(1)-report
 $(1)-report:
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_report.tcl OR_ARGS=-gui
+	REPORT_STAGE=$(REPORT_STAGE) $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_report.tcl OR_ARGS=-gui
 endef
 
 stage_before = $(if $(filter floorplan,$(1)),synth,$(if $(filter place,$(1)),floorplan,$(if $(filter cts,$(1)),place,$(if $(filter route,$(1)),cts,$(if $(filter finish,$(1)),route,)))))

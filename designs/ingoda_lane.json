@@ -58,7 +58,10 @@
     "inc": [],
     "instance": "dut.u_core.u_lane[0]",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=grouped",
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
