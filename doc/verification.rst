@@ -230,10 +230,10 @@ back latency does not depend on a neighbour. The bench subtracts the front
 latency F = 11 (last word sampled to the edge engine's take) and the back
 latency B = 8 (record write to the first word on ``out_data``), which the
 RTL fixes. They are ``FRONT_LATENCY`` and ``BACK_LATENCY`` in
-``tb/ingoda_tb.sv``. The bench gives 20 cycles where the pipeline takes 18,
-because the record before the measured one still occupies the output link
-(see the specification's budgets), so the figure is an upper bound. No
-script in the repository checks F and B on internal events yet.
+``tb/ingoda_tb.sv``. Monitors on internal signals find F = 10 in this
+case and a wait of 3 cycles for the output link, so the figure of 20 is
+the pipeline's 18 cycles plus that wait, less the one cycle by which F is
+set too high (see "Latency on internal events" below).
 
 Results
 -------
@@ -265,8 +265,8 @@ The grouped run also fills all fifteen group entries in chains of four,
 with attribute words whose bits under a group packet's parent field are
 all ones. These checks came from mutants that had survived (a lane whose
 ``snap_ready`` stuck at 0, an inverted forwarding mux, and a parent entry
-written on every decoder cycle). Four mutants still survive and have no
-test yet:
+written on every decoder cycle). Four mutants survive, and no check at the
+pins can see them within what the interface defines:
 
 .. list-table::
    :header-rows: 1
@@ -274,18 +274,185 @@ test yet:
    * - Mutant
      - Why no run sees it
    * - ``formatter.result_tag`` never reset
-     - The register is written before any record reads it.
-   * - one address bit of a lane's memory test collar inverted
-     - The march still visits every word, in another order, and the
-       stuck-at faults of the macro models are found in any order.
-   * - the clock of one snapshot bank's gate inverted
-     - In zero-delay simulation the bank still loads the stable
-       snapshot, half a cycle off.
-   * - one bit of a lane's attribute address inverted
-     - Reads and writes of that lane move together, so the copy stays
-       consistent.
+     - An entry's tag is written in the cycle in which its result bit is
+       set, and read only while that bit is set. A reset of the core clears
+       the bit, so the reset value of the tag never reaches a record.
+   * - bit 4 of lane 2's memory test address inverted
+       (``u_lane[2].u_attr.u_bist.bist_addr[4]``)
+     - The march visits the words in another order, and the descending
+       elements still run the ascending order backwards, so the test is
+       still March C-. It finds every fault of the macro models in the same
+       5,130 cycles.
+   * - the clock pin of lane 3's second snapshot bank gate inverted
+     - The bank loads at the falling edge inside the hand-over cycle
+       instead of the next rising edge. Its inputs are stable for the whole
+       cycle and a bank is never read in the cycle that loads it, so in
+       zero-delay simulation nothing changes. Timing would see the
+       half-cycle paths.
+   * - bit 5 of lane 2's attribute address inverted
+       (``u_lane[2].u_attr.addr[5]``)
+     - Writes and reads pass the same address mux, so lane 2 keeps every
+       object in another word and reads it back from there.
 
-Coverage has not been measured yet.
+Only the memory test's own port reaches the macro past the mutated address
+bits of the second and fourth mutants. A run that cuts a memory test short
+and then reads objects that were never written would see both, because
+the words left by the test differ, but the interface leaves the colour of
+such an object undefined, so the bench makes no such check.
+
+Coverage
+--------
+
+``make coverage`` builds the bench with Verilator's line coverage, which
+also counts both arms of every ``if`` and ``?:`` and every case item. It
+runs the twelve runs of the design description four at a time, merges
+their data with ``verilator_coverage`` and writes annotated sources to
+``build/verif/coverage/annotated``. ``scripts/coverage_check.py`` then
+counts the files under ``rtl/`` alone, and counts each module once: a line
+or branch is reached when any instance of its module reaches it. It fails
+below 90% of lines or of branches, and when the data is missing or
+cannot be read. ``make coverage-bad`` sees all three failures, with the
+files in ``tests/cases/coverage`` and a file that does not exist. The target takes about 75
+seconds on four threads, most of it in the C++ build, which is why the
+build runs at -O0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reached
+     - Share
+   * - lines
+     - 1,208 of 1,214
+     - 99.5%
+   * - branches
+     - 481 of 486
+     - 99.0%
+
+Every item that is not reached is in ``rtl/lane_reader.sv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines
+     - Item
+     - Reason
+   * - 210 to 211
+     - the clamp of ``common`` to ``layer_depth``
+     - Not reachable. A group level matches only where the layer's own
+       path has a group, and paths are left-aligned, so ``common`` never
+       exceeds ``layer_depth``. An empty run's only token is its first,
+       which matches nothing.
+   * - 255 to 258
+     - the four items of ``parity_at``
+     - Reached, since the function is entered about a million times.
+       Verilator 5.046 places the counter of a case item behind a
+       ``return`` in that item, so it never counts, which a small test
+       module shows for any function whose case items return.
+
+No run was needed beyond the twelve. ``COVERAGE_EXTRA_RUNS`` in
+``mk/coverage.mk`` takes plusargs sets that ``make coverage`` runs and the
+sign-off does not. The sign-off's own coverage check leaves the four
+points of ``parity_at`` out and gives 1,208 of 1,210 lines and 481 of 482
+branches.
+
+Four-state reset simulation
+---------------------------
+
+``make fourstate`` simulates the chip in Icarus Verilog 13 (``-g2012``)
+with the kit's models of the pads, of the two SRAM macros (``FUNCTIONAL``)
+and of the two standard cells that the RTL instantiates. They are read as
+libraries, so nothing else is elaborated, and every flop starts at X.
+``tests/fourstate/fourstate_tb.sv`` runs all clocks, holds ``rst_n`` low
+for its minimum of 40 ns, and from the end of that pulse checks every
+output of ``ingoda_chip`` (``in_afull``, ``out_clk_fwd``, ``out_valid``,
+``out_data``, ``spi_miso``, ``bist_done``, ``bist_fail`` and ``irq``) for
+X or Z at each edge of every clock and at each change of an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - After the reset
+     - Checks
+     - Unknown
+   * - ``func``
+     - an SPI read of ``ID``, then one attribute, one span and a line end,
+       which give three records
+     - 4,438
+     - none
+   * - ``bist``
+     - the whole memory test, which ends with ``bist_fail`` low, and 200
+       cycles more
+     - 30,392
+     - none
+
+The kit declares the pad pin of every pad cell ``inout``. Icarus cannot
+drive such a port from the chip's output ports, which are variables
+(``output logic``), and stops at ``rtl/ingoda_chip.sv`` line 65 with
+"Variable 'spi_miso' cannot be driven by a primitive or continuous
+assignment with non-default strength", and likewise at every output pad.
+The target therefore reads a copy of the kit's pad model, made under
+``build/``, in which the signal pads' pad pin is an input or an output.
+The function of each cell is the kit's. ``make fourstate-bad`` replaces
+``rtl/bist_ctrl.sv`` with ``tests/cases/fourstate/bist_ctrl.sv``, which
+leaves ``bist_done`` out of its reset, and passes only when the
+simulation reports ``bist_done`` at X at the end of ``rst_n``.
+
+Latency on internal events
+--------------------------
+
+``make latency`` runs the bench's latency case in Icarus with monitors on
+internal signals (``tests/latency/latency_tb.sv``), in ``bist`` mode and
+with the kit's models: seven spans in place, then the eighth span and a
+line end back to back, at x = 100, 1,100 and 2,100. Cycle k is the one
+that follows rising edge k of ``core_clk``, and each event is placed in the
+cycle in which it is seen: the line end's word in the receiver's capture
+register (s), the edge engine's take of the eighth span (T), the record's
+write into the output FIFO (W) and its first word on ``out_data`` (d). The
+back latency is taken from the first record of each attempt, which finds
+the output link idle, from its publish to its first word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Measured
+     - Bench
+   * - front latency F, s to T
+     - 10
+     - 11
+   * - ``snap_valid``, ``res_valid``, record written
+     - T + 2, T + 15, T + 18
+     -
+   * - edge latency, T to W
+     - 18
+     -
+   * - back latency B, publish to first word
+     - 8
+     - 8
+   * - wait for the output link
+     - 3
+     -
+   * - cycles between the pins, s to d
+     - 39
+     - 39
+
+All three attempts give the same figures, and they add up: 10 + 18 + 8 + 3
+= 39, the count that the bench also sees between its pins. The measured
+record waits behind two others, which are published at T + 15 and
+T + 17, and its first word comes 3 cycles after it could. The bench's
+``edge_latency`` of 39 - 11 - 8 = 20 is therefore one cycle below the
+edge latency and the wait together (21), because its F is one cycle too
+high.
+
+``scripts/latency_check.py`` reads ``FRONT_LATENCY`` and ``BACK_LATENCY``
+from ``tb/ingoda_tb.sv``. It fails when the measured F or B differs from
+them, when the edge latency differs from the specification's 18 or
+exceeds 21, or when the pieces do not add up to the cycles between the
+pins. It fails on the bench as it stands, on F. ``make latency-bad`` runs
+it against ``tests/cases/latency/bench_values.sv`` (F = 10, B = 7), and
+passes only when the check fails on B.
 
 Review findings
 ---------------
