@@ -336,15 +336,14 @@ that samples the last link word of the packet behind the span to the edge
 engine's take, because a start waits for that packet) and the back
 latency B (from the record write to the edge that drives the record's
 first word onto ``out_data``) from the time between the two pins. F is
-11 and B is 8. The bench reports 20 cycles for the latency case, two more
-than the pipeline's 18, because the record before the measured one is
-published only when the measured record differs from it, and its three
-words are still on the output link when the measured record's B would
-start. The figure is therefore an upper bound. A simulation with internal
-monitors (a private build, not part of the repository) saw the edge
-engine take the start in cycle T, ``snap_valid`` at T + 2, ``res_valid``
-at T + 15 and the record written at T + 18. A script that repeats this
-check is still open.
+10 and B is 8, both measured on internal signals by ``make latency``. The
+bench reports 21 cycles for the latency case, three more than the
+pipeline's 18, because the record before the measured one is published
+only when the measured record differs from it, and its three words are
+still on the output link when the measured record's B would start. The
+figure is therefore an upper bound, and ``make latency`` gives the
+pipeline's own 18 cycles (take at T, ``snap_valid`` at T + 2, the record
+written at T + 18).
 
 Link latency. In ``bist`` mode the span FIFO raises ``packet_valid`` with
 the eighth edge after the one that samples a packet's last link word: one

@@ -227,13 +227,14 @@ waits for the packet behind it) to the ``out_clk_fwd`` edge that drives
 the first word of the span's record. The eight-layer run is the last run of
 its scanline, so its record is published as soon as it is written and the
 back latency does not depend on a neighbour. The bench subtracts the front
-latency F = 11 (last word sampled to the edge engine's take) and the back
+latency F = 10 (last word sampled to the edge engine's take) and the back
 latency B = 8 (record write to the first word on ``out_data``), which the
 RTL fixes. They are ``FRONT_LATENCY`` and ``BACK_LATENCY`` in
 ``tb/ingoda_tb.sv``. Monitors on internal signals find F = 10 in this
-case and a wait of 3 cycles for the output link, so the figure of 20 is
-the pipeline's 18 cycles plus that wait, less the one cycle by which F is
-set too high (see "Latency on internal events" below).
+case and a wait of 3 cycles for the output link, so the figure of 21 is
+the pipeline's 18 cycles plus that wait (see "Latency on internal events"
+below). The bench first assumed F = 11 and reported 20, until ``make
+latency`` showed the difference.
 
 Results
 -------
@@ -303,33 +304,15 @@ such an object undefined, so the bench makes no such check.
 Coverage
 --------
 
-``make coverage`` builds the bench with Verilator's line coverage, which
-also counts both arms of every ``if`` and ``?:`` and every case item. It
-runs the twelve runs of the design description four at a time, merges
-their data with ``verilator_coverage`` and writes annotated sources to
-``build/verif/coverage/annotated``. ``scripts/coverage_check.py`` then
-counts the files under ``rtl/`` alone, and counts each module once: a line
-or branch is reached when any instance of its module reaches it. It fails
-below 90% of lines or of branches, and when the data is missing or
-cannot be read. ``make coverage-bad`` sees all three failures, with the
-files in ``tests/cases/coverage`` and a file that does not exist. The target takes about 75
-seconds on four threads, most of it in the C++ build, which is why the
-build runs at -O0.
+Coverage is measured by the sign-off command (``signoff run
+signoff/ingoda_chip.toml --only coverage``, also part of ``make ci``),
+over the twelve runs of the design description. On commit 6cde142 it gave
+1,208 of 1,210 lines (99.8%) and 481 of 482 branches (99.8%), where a
+branch is either arm of an ``if`` or ``?:`` and each case item. It leaves
+four points in constant functions out. The lane's own sign-off counts
+``ingoda_lane`` alone, over the lane's bench list.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Reached
-     - Share
-   * - lines
-     - 1,208 of 1,214
-     - 99.5%
-   * - branches
-     - 481 of 486
-     - 99.0%
-
-Every item that is not reached is in ``rtl/lane_reader.sv``:
+The items that no run reaches are in ``rtl/lane_reader.sv``:
 
 .. list-table::
    :header-rows: 1
@@ -343,18 +326,6 @@ Every item that is not reached is in ``rtl/lane_reader.sv``:
        path has a group, and paths are left-aligned, so ``common`` never
        exceeds ``layer_depth``. An empty run's only token is its first,
        which matches nothing.
-   * - 255 to 258
-     - the four items of ``parity_at``
-     - Reached, since the function is entered about a million times.
-       Verilator 5.046 places the counter of a case item behind a
-       ``return`` in that item, so it never counts, which a small test
-       module shows for any function whose case items return.
-
-No run was needed beyond the twelve. ``COVERAGE_EXTRA_RUNS`` in
-``mk/coverage.mk`` takes plusargs sets that ``make coverage`` runs and the
-sign-off does not. The sign-off's own coverage check leaves the four
-points of ``parity_at`` out and gives 1,208 of 1,210 lines and 481 of 482
-branches.
 
 Four-state reset simulation
 ---------------------------
