@@ -132,3 +132,105 @@ The bad case ``tests/cases/scan_balance/lane_bad.tcl`` edits the stitched
 lane: chain 2 is cut after its tenth flop, chain 5 bypasses 20 flops, one
 flop of chain 6 takes its scan input from chain 3, and one flop of chain 0
 has its SCE on a tie cell.
+
+Flat timing
+-----------
+
+The chip's sign-off times every lane by the lane's abstract Liberty view,
+so its slack leaves out the paths inside the lanes and its clock figures
+count only the chip's own registers. The lane's tree gives the attribute
+SRAM its early clock, and the chip's tree balances each lane's ``clk``
+pin against the lane's insertion delay. Whether that balance holds can
+only be seen with both levels timed together. ``make flat-timing``
+(``mk/flat_timing.mk``, ``scripts/flat_timing.tcl``) does this in
+OpenSTA. It links the chip's routed netlist to the lane's, so that each
+lane instance is the full lane netlist, and reads the chip's SPEF and then
+the lane's SPEF once for every lane instance (``read_spef -path``). It
+then sources the chip's SDC for the mode and propagates the clocks. We
+read the SPEFs a second time after the SDC, because OpenSTA times the
+SDC's ``set_load`` on the ports wrongly until they are read again.
+
+Each mode runs at both corners, and each of the six runs is an ``sta``
+session of its own with one corner's Liberty of the cells, SRAMs and pads:
+
+======  ==================================  ===================================
+Corner  Liberty                             SPEF in ``build/signoff/<level>/``
+======  ==================================  ===================================
+slow    cells and SRAMs                     ``parasitics/slow_1p08V_125C.spef``
+        ``*_slow_1p08V_125C``, pads
+        ``*_slow_1p08V_3p0V_125C``
+fast    cells ``*_fast_1p32V_m40C``,        ``parasitics/fast_1p32V_m40C.spef``
+        SRAMs ``*_fast_1p32V_m55C``, pads
+        ``*_fast_1p32V_3p6V_m40C``
+======  ==================================  ===================================
+
+The netlists are the sign-off runs' ``layout/final.v`` of both levels,
+and their parasitics are extracted with maximum RC at the slow corner and
+minimum RC at the fast one. ``make signoff`` writes both before it runs
+this check. ``FLAT_SIGNOFF`` names another output folder, and
+``FLAT_SOURCE=flow`` takes the flow's ``6_final.v`` and ``6_final.spef``
+instead, which is one nominal extraction used at both corners.
+
+Every session reports the worst slack and the TNS for setup and hold over
+all path groups, recovery and removal included. It also reports the worst
+paths through the lane pins (all but ``clk``) in each direction, and the
+clock arrival at the flops on ``core_clk``. The lane skew is the mean
+arrival of one lane's flops less the mean arrival of the chip-level flops,
+and the summary gives the lane furthest from zero. The arrival at a pin is
+taken from the rising edge at ``core_clk``, which holds while the latency
+stays under half a period. SRAM clock pins are listed apart in
+``skew.rpt``, since they are clocked about 1.0 ns early on purpose.
+
+The check fails when:
+
+- a setup or hold slack is negative in any session,
+- a Liberty file, netlist, SPEF or SDC is missing or does not read,
+- an instance stays unlinked (bond pads, pad corners and pad fillers have
+  no Liberty view and are allowed), or no lane instance is found,
+- fewer than 99% of the drivers are annotated (``FLAT_ANNOTATION_MIN``).
+  A driver misses when ``report_parasitic_annotation`` lists it and its
+  net has a load, and the total is every leaf output pin and input port.
+  Outputs that drive nothing (the clock tree's dummy loads, unused SRAM
+  read data) need no parasitics and are not counted as missing,
+- a session stops early, or its figures lack a section.
+
+=====================================  ======================================
+File in ``build/flat_timing/``         Contents
+=====================================  ======================================
+``summary.txt``                        one row per mode and corner, failures
+``<mode>_<corner>/figures.txt``        the session's figures, one per line
+``<mode>_<corner>/worst_setup.rpt``    worst path of each group, setup
+``<mode>_<corner>/worst_hold.rpt``     the same for hold
+``<mode>_<corner>/boundary.rpt``       ten worst endpoints and the worst
+                                       path, into and out of the lanes
+``<mode>_<corner>/skew.rpt``           clock arrival by lane and chip
+``<mode>_<corner>/annotation.rpt``     drivers without parasitics
+``<mode>_<corner>/sta.log``            the session's log
+=====================================  ======================================
+
+While the levels are only placed, ``make flat-timing-placed`` writes both
+netlists from ``3_place.odb`` with ``write_verilog``, estimates their wires
+with ``estimate_parasitics -placement`` into a SPEF, and times them with
+ideal clocks, since neither level has a tree yet. Its table goes to
+``build/flat_timing/placed/summary.txt``, and its lane skew reads
+``ideal``, because the timer puts the delay of the unbuffered clock net on
+the clock pins. These runs are for development, and their figures are
+estimates.
+
+``make flat-timing-bad`` runs one ``func`` session at the slow corner on
+the placed design for each case in ``tests/cases/flat_timing/``, and
+passes only when each fails with the lines listed for it in ``expected``:
+
+=====================================  ======================================
+Case                                   Expected failure
+=====================================  ======================================
+``short_period.sdc``                   ``core_clk`` cut to 2 ns, negative
+                                       setup slack
+``absent.spef`` (not present)          the lane SPEF is missing
+``lane_partial.spef``                  a lane SPEF with one net, so about
+                                       30% of the drivers are annotated
+``lane_renamed.v``                     a lane netlist under another module
+                                       name, four lanes unlinked
+``truncated/``                         a session's figures that stop after
+                                       setup, so hold is missing
+=====================================  ======================================
