@@ -127,13 +127,34 @@ puts "core_clk period [format %.3f $core_period] ns"
 read_parasitics
 
 # Annotation
-# report_parasitic_annotation counts only the drivers that miss, so the
-# total is every leaf output pin and every input port.
+# report_parasitic_annotation also lists drivers that load nothing, such as
+# the outputs of clock-tree dummy loads and of unused SRAM read ports. They
+# need no parasitics, so only loaded drivers count as missing. The total
+# is every leaf output pin and every input port.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 write_report annotation.rpt $annotation
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
   fail "report_parasitic_annotation gave no counts"
+}
+set missing 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if { $name eq "" || [string match "Found *" $name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 0 } {
+    set net [get_nets -quiet $name]
+  } elseif { [set net [$pin net]] eq "NULL" } {
+    continue
+  }
+  if { [llength $net] == 0 } {
+    fail "report_parasitic_annotation names $name, which is neither a pin nor a port"
+  }
+  if { [llength [get_pins -quiet -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0 } {
+    incr missing
+  }
 }
 set drivers [llength [all_inputs]]
 foreach pin [get_pins -hierarchical -filter "direction == output || direction == bidirect" *] {
@@ -141,10 +162,11 @@ foreach pin [get_pins -hierarchical -filter "direction == output || direction ==
     incr drivers
   }
 }
-set annotated_pct [expr { 100.0 * ($drivers - $unannotated - $partial) / $drivers }]
+set annotated_pct [expr { 100.0 * ($drivers - $missing) / $drivers }]
 figure drivers $drivers
 figure unannotated $unannotated
 figure partially_annotated $partial
+figure loaded_without_parasitics $missing
 figure annotated_pct [format %.2f $annotated_pct]
 set annotation_min $::env(FLAT_ANNOTATION_MIN)
 if { $annotated_pct < $annotation_min } {
