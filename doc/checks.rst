@@ -89,8 +89,10 @@ Read-data pins unused                  0               128
 Mask and delay pins tied high          129             520
 =====================================  ==============  ==============
 
-These figures hold for the synthesized netlists of both levels and for the
-lane's placed database. The bad case ``tests/cases/macro_pins/lane_bad.tcl``
+These figures hold for the synthesized netlists of both levels, the routed
+lane and the placed chip. After the chip's clock tree (``4_cts``) the check
+fails on ``u_core/u_out_fifo/u_ram/u_ram_1``, whose ``A_CLK`` and
+``A_BIST_CLK`` are on two different leaf nets of the tree. The bad case ``tests/cases/macro_pins/lane_bad.tcl``
 edits the synthesized lane: a NAND gate on ``A_ADDR[0]``, an inverter as a
 second load of ``A_DOUT[1]``, ``A_BM[2]`` tied low and ``A_BIST_CLK`` moved
 behind a buffer.
@@ -125,13 +127,140 @@ of them is not found in the netlist under check.
 
 The lengths of each chain and segment are printed, and the chip's run
 writes them to ``build/checks/scan_balance/ingoda_chip.chains`` for the
-scan shift simulation. On the placed lane the eight lane segments hold
-160 flops each, one of them 161.
+scan shift simulation.
 
-The bad case ``tests/cases/scan_balance/lane_bad.tcl`` edits the stitched
-lane: chain 2 is cut after its tenth flop, chain 5 bypasses 20 flops, one
-flop of chain 6 takes its scan input from chain 3, and one flop of chain 0
-has its SCE on a tie cell.
+=====================================  ==============  ==============
+Segment                                Chains 0 to 6   Chain 7
+=====================================  ==============  ==============
+Top segment                            452 or 453      453
+Each of the four lanes                 160             161
+Whole chain                            1,092 or 1,093  1,097
+=====================================  ==============  ==============
+
+These are the figures of the routed lane and the placed chip, where the
+longest chain is 0.46% longer than the shortest.
+
+There are two bad cases. ``tests/cases/scan_balance/lane_bad.tcl`` edits
+the stitched lane: chain 2 is cut after its tenth flop, chain 5 bypasses 20
+flops, one flop of chain 6 takes its scan input from chain 3, and one flop
+of chain 0 has its SCE on a tie cell. ``tests/cases/scan_balance/chip_bad.tcl``
+moves a synchronizer's first stage to the end of chain 0's top segment,
+right ahead of the first lane.
+
+Scan shift simulation
+---------------------
+
+``make scan-shift`` (``scripts/scan_shift.sh``) simulates the chip's
+netlist with the lane's netlist in Icarus, with the PDK's models of the
+cells, pads and SRAMs (``FUNCTIONAL``). The testbench
+(``tests/scan/scan_shift_tb.sv``) pulses ``rst_n`` and then holds
+``test_mode``, ``scan_en`` and ``rst_n`` high while ``core_clk`` runs at
+40 ns. It shifts four patterns through all eight chains at once on
+``in_data[7:0]``: all zeros, all ones, 0011 repeated, and a pseudo-random
+sequence from a 16-bit LFSR for each chain, each for the longest chain
+plus 32 cycles, followed by enough zeros to flush the last one. At every
+cycle it compares ``out_data[k]`` with the bit driven into chain k exactly
+as many cycles earlier as the chain has flops, using the lengths from the
+balance check. Any mismatch or unknown output fails the run.
+
+Outputs are read a quarter period after the rising edge and inputs change
+a quarter period before it, as a tester would strobe and drive them. A
+falling-edge flop at the head or the tail of a chain then still holds a
+bit of its own.
+
+The kit's flop models switch in zero time, so a flop behind a deeper clock
+tree would take the new value of the flop before it. The script therefore
+simulates a copy of the cell models in which every flop output has a delay
+of 100 ps. A stage that the flow keeps only as a database (``3_place``) is
+written out as Verilog first. The run takes about five minutes.
+
+On the routed lane and the placed chip, chains 0 and 2 to 7 pass and chain
+1 comes out one cycle short (1,122 mismatches). It holds the SPI output
+register ``u_core/u_spi/spi_miso``, a falling-edge flop, as its 124th flop,
+behind a rising-edge one, so it takes that flop's bit in the same cycle.
+With the flop moved to the head of chain 1 all eight chains pass.
+
+The bad case runs the same netlists with chain 5 forced to 0 at the input
+of ``u_core/u_lane[1]`` (``tests/cases/scan_shift/chain5_stuck.sv``), and
+with lengths that make chain 3 one flop longer and chain 6 one shorter
+than traced (``tests/cases/scan_shift/lengths_bad.awk``). The run must
+report mismatches on chains 3, 5 and 6.
+
+Supply current
+--------------
+
+``make supply-current`` (``scripts/supply_current.tcl``) holds the supply
+pads and every class of power strap to the DC current limits
+(``DCCURRENTDENSITY``) of the technology LEF of the platform:
+
+=====================================  ==============
+Layer                                  Limit (mA/um)
+=====================================  ==============
+Metal1                                 1
+Metal2 to Metal5                       2
+TopMetal1                              15
+TopMetal2                              16
+=====================================  ==============
+
+The PDK states no current limit for the supply pads themselves, so a pad
+is held to the supply bars that carry its current away through the pad
+ring on both sides.
+
+The current comes from OpenSTA's power at the fast corner (1.32 V), which
+gives the highest current for a given activity, with the parasitics of the
+SPEF where the stage has one and estimated ones otherwise. The activity is
+a stated full load: every net but the clocks toggles in half the
+``core_clk`` cycles, as random data does at a register output. It is set
+on every net rather than carried from the inputs, because OpenSTA's
+propagation through the blend multipliers' XOR trees gives single gates
+dozens of toggles a cycle. Pads are left out, since their drivers draw on
+IOVDD. The lane is run first and writes its current, which the chip
+counts for each lane instance.
+
+Each strap is then given the current that it must carry, VDD and VSS
+alike:
+
+- A strap of the grid carries every load nearest to it (within one pitch,
+  along the strap's own extent), as if fed from one end. A macro or lane
+  wider than a pitch is shared by the straps over it.
+- A Metal1 rail segment between two TopMetal1 straps splits each cell's
+  current between its ends in proportion to the distance. A segment past
+  the last strap is fed from one end.
+- Each supply pad feeds the loads nearest to it. Its current enters the
+  bus of supply bars that runs through every pad cell, and reaches the
+  core ring through the straps that join the ring to the pad row. That
+  network is solved with the ring at one potential, which gives the
+  current of every strap into the ring and of every bus segment.
+- The core ring carries at most the current of one pad.
+
+Vias and the ring's own resistance are not modelled, and nothing is taken
+from a simulated workload yet. Once the sign-off power run exists, its
+activity should replace the stated one.
+
+=============================================  ==============  ==============
+Item (VDD)                                     Current (mA)    Limit (mA)
+=============================================  ==============  ==============
+Lane TopMetal1 straps, 2.2 um                  3.32            33.0
+Lane Metal1 rail ends, 0.44 um                 0.16            0.44
+Lane SRAM Metal5 straps, 2.0 um                0.54            4.0
+Chip TopMetal1 straps, 4 um                    12.25           60.0
+Chip TopMetal2 straps, 4 um                    11.33           64.0
+Chip Metal1 rail ends, 0.44 um                 0.17            0.44
+Chip FIFO Metal5 straps, 2.0 um                0.41            4.0
+Busiest pad (``u_pad_n08_vdd``)                92.0            747.2
+Pad-row bus                                    48.8            373.6
+Straps into the ring                           46.3            213.3
+Core ring, TopMetal1, 10 um                    92.0            150.0
+=============================================  ==============  ==============
+
+These are the figures of both levels after the clock tree
+(``CHECK_STAGE=4_cts``), with 38.9 mA for each lane and 276.7 mA for the
+chip, the lanes included. VSS gives figures of the same size. Its highest
+is the core ring at 62% of its limit, and its rails reach 0.19 mA.
+
+The bad case ``tests/cases/supply_current/lane_bad.tcl`` takes every VDD
+strap on TopMetal1 out of the lane but the westmost, so the Metal1 rails
+must carry the lane's current across the block.
 
 Flat timing
 -----------

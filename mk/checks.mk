@@ -15,10 +15,10 @@ expect_failures = test $$? -eq 1 && while read -r line; do \
 	done < $(2)
 
 .PHONY: checks checks-bad utilization utilization-bad macro-pins macro-pins-bad \
-	scan-balance scan-balance-bad
+	scan-balance scan-balance-bad scan-shift scan-shift-bad supply-current supply-current-bad
 
-checks: utilization macro-pins scan-balance
-checks-bad: utilization-bad macro-pins-bad scan-balance-bad
+checks: utilization macro-pins scan-balance scan-shift supply-current
+checks-bad: utilization-bad macro-pins-bad scan-balance-bad scan-shift-bad supply-current-bad
 
 # Starting utilization
 BAD_UTILIZATION := tests/cases/utilization/chip_bad
@@ -49,6 +49,7 @@ macro-pins-bad:
 # The chip's run reads the lane's chain lengths, so the lane goes first.
 SCAN_DIR := $(CHECKS_DIR)/scan_balance
 BAD_SCAN_LANE := tests/cases/scan_balance/lane_bad
+BAD_SCAN_CHIP := tests/cases/scan_balance/chip_bad
 scan-balance: scan-balance-ingoda_chip
 
 scan-balance-ingoda_chip: scan-balance-ingoda_lane
@@ -57,10 +58,50 @@ scan-balance-%:
 	LEVEL=$* NETLIST=$(call check_netlist,$*) SYNTH_NETLIST=$(call synth_netlist,$*) OUT=$(SCAN_DIR) \
 	  $(openroad_check) scripts/scan_balance.tcl
 
-scan-balance-bad:
+scan-balance-bad: scan-balance-ingoda_lane
 	mkdir -p $(CHECKS_DIR)
 	LEVEL=ingoda_lane NETLIST=$(call check_netlist,ingoda_lane) SYNTH_NETLIST=$(call synth_netlist,ingoda_lane) \
 	  OUT=$(CHECKS_DIR)/scan_balance_bad EDIT=$(BAD_SCAN_LANE).tcl \
-	  $(openroad_check) scripts/scan_balance.tcl > $(CHECKS_DIR)/scan_balance_bad.log 2>&1; \
-	  $(call expect_failures,$(CHECKS_DIR)/scan_balance_bad.log,$(BAD_SCAN_LANE).expected)
-	@echo "scan_balance fails on $(BAD_SCAN_LANE) as expected"
+	  $(openroad_check) scripts/scan_balance.tcl > $(CHECKS_DIR)/scan_balance_bad_lane.log 2>&1; \
+	  $(call expect_failures,$(CHECKS_DIR)/scan_balance_bad_lane.log,$(BAD_SCAN_LANE).expected)
+	LEVEL=ingoda_chip NETLIST=$(call check_netlist,ingoda_chip) SYNTH_NETLIST=$(call synth_netlist,ingoda_chip) \
+	  OUT=$(CHECKS_DIR)/scan_balance_bad LANE_CHAINS=$(SCAN_DIR)/ingoda_lane.chains EDIT=$(BAD_SCAN_CHIP).tcl \
+	  $(openroad_check) scripts/scan_balance.tcl > $(CHECKS_DIR)/scan_balance_bad_chip.log 2>&1; \
+	  $(call expect_failures,$(CHECKS_DIR)/scan_balance_bad_chip.log,$(BAD_SCAN_CHIP).expected)
+	@echo "scan_balance fails on $(BAD_SCAN_LANE) and $(BAD_SCAN_CHIP) as expected"
+
+# Scan shift simulation
+# The bench takes each chain's length from the balance check. It runs for
+# about five minutes.
+BAD_SCAN_SHIFT := tests/cases/scan_shift
+scan-shift: scan-balance
+	CHECK_STAGE=$(CHECK_STAGE) OUT=$(CHECKS_DIR)/scan_shift CHAINS=$(SCAN_DIR)/ingoda_chip.chains \
+	  scripts/scan_shift.sh
+
+scan-shift-bad: scan-balance
+	mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	awk -f $(BAD_SCAN_SHIFT)/lengths_bad.awk $(SCAN_DIR)/ingoda_chip.chains > $(CHECKS_DIR)/scan_shift_bad/chains
+	CHECK_STAGE=$(CHECK_STAGE) OUT=$(CHECKS_DIR)/scan_shift_bad CHAINS=$(CHECKS_DIR)/scan_shift_bad/chains \
+	  FAULT=$(BAD_SCAN_SHIFT)/chain5_stuck.sv scripts/scan_shift.sh > $(CHECKS_DIR)/scan_shift_bad.log 2>&1; \
+	  $(call expect_failures,$(CHECKS_DIR)/scan_shift_bad.log,$(BAD_SCAN_SHIFT)/bad.expected)
+	@echo "scan_shift fails on $(BAD_SCAN_SHIFT) as expected"
+
+# Supply current
+# The chip's run takes each lane's current from the lane's own run.
+CURRENT_DIR := $(CHECKS_DIR)/supply_current
+BAD_CURRENT := tests/cases/supply_current/lane_bad
+supply-current: supply-current-ingoda_chip
+
+supply-current-ingoda_chip: supply-current-ingoda_lane
+
+supply-current-%:
+	LEVEL=$* ODB=$(call results,$*)/$(CHECK_STAGE).odb SDC=$(call results,$*)/$(CHECK_STAGE).sdc OUT=$(CURRENT_DIR) \
+	  $(openroad_check) scripts/supply_current.tcl
+
+supply-current-bad:
+	mkdir -p $(CHECKS_DIR)
+	LEVEL=ingoda_lane ODB=$(call results,ingoda_lane)/$(CHECK_STAGE).odb \
+	  SDC=$(call results,ingoda_lane)/$(CHECK_STAGE).sdc OUT=$(CHECKS_DIR)/supply_current_bad EDIT=$(BAD_CURRENT).tcl \
+	  $(openroad_check) scripts/supply_current.tcl > $(CHECKS_DIR)/supply_current_bad.log 2>&1; \
+	  $(call expect_failures,$(CHECKS_DIR)/supply_current_bad.log,$(BAD_CURRENT).expected)
+	@echo "supply_current fails on $(BAD_CURRENT) as expected"

@@ -1,4 +1,4 @@
-# Scan chains of one level, traced flop by flop (LEVEL, NETLIST, SYNTH_NETLIST, OUT; EDIT optional)
+# Scan chains of one level, traced flop by flop (LEVEL, NETLIST, SYNTH_NETLIST, OUT; LANE_CHAINS, EDIT optional)
 
 set level $::env(LEVEL)
 set netlist $::env(NETLIST)
@@ -195,7 +195,7 @@ proc successors { net k } {
 # Lane segments, from the lane's own run
 set lane_segments [dict create]
 if { $level == "ingoda_chip" } {
-  set lane_file $out_dir/ingoda_lane.chains
+  set lane_file [expr { [info exists ::env(LANE_CHAINS)] ? $::env(LANE_CHAINS) : "$out_dir/ingoda_lane.chains" }]
   if { ![file exists $lane_file] } {
     puts "FAIL no lane chains $lane_file: run the lane first"
     exit 1

@@ -1,0 +1,5 @@
+// Bond pad, a physical cell with no function
+module bondpad_70x70 (
+  inout pad
+);
+endmodule
