@@ -12,7 +12,8 @@ The netlist checks read each level at ``CHECK_STAGE``, which is
 ``6_final`` by default, so they judge what is taped out. While the flow
 has not reached that stage, an earlier one can be named, for example
 ``make scan-balance CHECK_STAGE=3_place``. A missing netlist fails the
-check.
+check. The chip's runs of the scan balance and supply current checks read
+figures that the lane's runs write, so make runs the lane first.
 
 Starting utilization
 --------------------
@@ -174,8 +175,9 @@ simulates a copy of the cell models in which every flop output has a delay
 of 100 ps. A stage that the flow keeps only as a database (``3_place``) is
 written out as Verilog first. The run takes about five minutes.
 
-On the routed lane and the placed chip, chains 0 and 2 to 7 pass and chain
-1 comes out one cycle short (1,122 mismatches). It holds the SPI output
+On both levels after the clock tree (``4_cts``), as on the routed lane with
+the placed chip, chains 0 and 2 to 7 pass and chain 1 comes out one cycle
+short (1,122 mismatches). It holds the SPI output
 register ``u_core/u_spi/spi_miso``, a falling-edge flop, as its 124th flop,
 behind a rising-edge one, so it takes that flop's bit in the same cycle.
 With the flop moved to the head of chain 1 all eight chains pass.

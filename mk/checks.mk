@@ -15,7 +15,8 @@ expect_failures = test $$? -eq 1 && while read -r line; do \
 	done < $(2)
 
 .PHONY: checks checks-bad utilization utilization-bad macro-pins macro-pins-bad \
-	scan-balance scan-balance-bad scan-shift scan-shift-bad supply-current supply-current-bad
+	scan-balance scan-balance-bad scan-balance-bad-lane scan-balance-bad-chip scan-shift scan-shift-bad \
+	supply-current supply-current-bad
 
 checks: utilization macro-pins scan-balance scan-shift supply-current
 checks-bad: utilization-bad macro-pins-bad scan-balance-bad scan-shift-bad supply-current-bad
@@ -58,17 +59,23 @@ scan-balance-%:
 	LEVEL=$* NETLIST=$(call check_netlist,$*) SYNTH_NETLIST=$(call synth_netlist,$*) OUT=$(SCAN_DIR) \
 	  $(openroad_check) scripts/scan_balance.tcl
 
-scan-balance-bad: scan-balance-ingoda_lane
+scan-balance-bad: scan-balance-bad-lane scan-balance-bad-chip
+
+scan-balance-bad-lane:
 	mkdir -p $(CHECKS_DIR)
 	LEVEL=ingoda_lane NETLIST=$(call check_netlist,ingoda_lane) SYNTH_NETLIST=$(call synth_netlist,ingoda_lane) \
 	  OUT=$(CHECKS_DIR)/scan_balance_bad EDIT=$(BAD_SCAN_LANE).tcl \
 	  $(openroad_check) scripts/scan_balance.tcl > $(CHECKS_DIR)/scan_balance_bad_lane.log 2>&1; \
 	  $(call expect_failures,$(CHECKS_DIR)/scan_balance_bad_lane.log,$(BAD_SCAN_LANE).expected)
+	@echo "scan_balance fails on $(BAD_SCAN_LANE) as expected"
+
+scan-balance-bad-chip: scan-balance-ingoda_lane
+	mkdir -p $(CHECKS_DIR)
 	LEVEL=ingoda_chip NETLIST=$(call check_netlist,ingoda_chip) SYNTH_NETLIST=$(call synth_netlist,ingoda_chip) \
 	  OUT=$(CHECKS_DIR)/scan_balance_bad LANE_CHAINS=$(SCAN_DIR)/ingoda_lane.chains EDIT=$(BAD_SCAN_CHIP).tcl \
 	  $(openroad_check) scripts/scan_balance.tcl > $(CHECKS_DIR)/scan_balance_bad_chip.log 2>&1; \
 	  $(call expect_failures,$(CHECKS_DIR)/scan_balance_bad_chip.log,$(BAD_SCAN_CHIP).expected)
-	@echo "scan_balance fails on $(BAD_SCAN_LANE) and $(BAD_SCAN_CHIP) as expected"
+	@echo "scan_balance fails on $(BAD_SCAN_CHIP) as expected"
 
 # Scan shift simulation
 # The bench takes each chain's length from the balance check. It runs for

@@ -70,6 +70,9 @@ if { [file exists $spef_file] } {
   source $flow_home/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
 }
+
+# The clocks are reported before the activity is set. Without that, every
+# power at the chip came out as NaN.
 report_clock_properties
 set_power_activity -global -activity $activity -clock [get_clocks core_clk]
 report_power
