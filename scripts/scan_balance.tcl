@@ -74,6 +74,9 @@ while { [gets $channel line] >= 0 } {
   }
 }
 close $channel
+if { $level == "ingoda_chip" && [llength $sync_paths] == 0 } {
+  fail "no sync_bit or reset_sync module in $synth_netlist"
+}
 
 # Cell kinds from Liberty
 set kinds [dict create]
