@@ -151,14 +151,17 @@ ci:
 	signoff run $(SIGNOFF_LANE) --early $(LANE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory abstract ingoda_chip-synth
 	signoff run $(SIGNOFF_CHIP) --early $(call results,ingoda_chip)/1_2_yosys.v
+	$(MAKE) --no-print-directory utilization utilization-bad macro-pins macro-pins-bad CHECK_STAGE=1_2_yosys
+	$(MAKE) --no-print-directory scan-balance-ingoda_lane scan-balance-bad-lane CHECK_STAGE=3_place
+	$(MAKE) --no-print-directory fourstate fourstate-bad latency latency-bad
 
 # Sign-off
 # Both levels from their sources to GDS, the lane's views from its routed
 # database, then the sign-off of each level and the project's own checks,
 # each of which must also fail on its bad input. Every step runs, and the
 # target fails if any did.
-OWN_CHECKS := check-floorplan $(OWN_CHECK_TARGETS)
-OWN_BAD_CASES := check-floorplan-bad $(OWN_BAD_TARGETS)
+OWN_CHECKS := check-floorplan checks $(OWN_CHECK_TARGETS)
+OWN_BAD_CASES := check-floorplan-bad checks-bad $(OWN_BAD_TARGETS)
 
 .PHONY: signoff layout
 layout:
