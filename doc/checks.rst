@@ -275,11 +275,14 @@ pin against the lane's insertion delay. Whether that balance holds can
 only be seen with both levels timed together. ``make flat-timing``
 (``mk/flat_timing.mk``, ``scripts/flat_timing.tcl``) does this in
 OpenSTA. It links the chip's routed netlist to the lane's, so that each
-lane instance is the full lane netlist, and reads the chip's SPEF and then
-the lane's SPEF once for every lane instance (``read_spef -path``). It
-then sources the chip's SDC for the mode and propagates the clocks. We
-read the SPEFs a second time after the SDC, because OpenSTA times the
-SDC's ``set_load`` on the ports wrongly until they are read again.
+lane instance is the full lane netlist, sources the chip's SDC for the
+mode and propagates the clocks. It then reads the chip's SPEF, and the
+lane's SPEF once for every lane instance (``read_spef -path``). The SDC
+goes first because OpenSTA times a ``set_load`` given after ``read_spef``
+wrongly until the SPEF is read again. Reading a SPEF a second time is no
+cure, since two reads with no timing update between them double every
+capacitance of the SPEF. We saw the lane's blend path lose 2.1 ns that
+way.
 
 Each mode runs at both corners, and each of the six runs is an ``sta``
 session of its own with one corner's Liberty of the cells, SRAMs and pads:
@@ -339,18 +342,20 @@ File in ``build/flat_timing/``         Contents
 ``<mode>_<corner>/sta.log``            the session's log
 =====================================  ======================================
 
-While the levels are only placed, ``make flat-timing-placed`` writes both
-netlists from ``3_place.odb`` with ``write_verilog``, estimates their wires
-with ``estimate_parasitics -placement`` into a SPEF, and times them with
-ideal clocks, since neither level has a tree yet. Its table goes to
-``build/flat_timing/placed/summary.txt``, and its lane skew reads
+While the routed levels are not there, ``make flat-timing-placed`` writes
+both netlists from each level's database at ``FLAT_STAGE`` (``3_place``
+by default) with ``write_verilog``, and estimates their wires with
+``estimate_parasitics -placement`` into a SPEF. At ``3_place`` neither
+level has a tree, so the clocks stay ideal and the lane skew reads
 ``ideal``, because the timer puts the delay of the unbuffered clock net on
-the clock pins. These runs are for development, and their figures are
-estimates.
+the clock pins. From ``4_cts`` on the clocks are propagated. The files go
+to ``build/flat_timing/<stage>/``. These runs are for development, and
+their figures are estimates.
 
 ``make flat-timing-bad`` runs one ``func`` session at the slow corner on
-the placed design for each case in ``tests/cases/flat_timing/``, and
-passes only when each fails with the lines listed for it in ``expected``:
+the design at ``FLAT_STAGE`` for each case in ``tests/cases/flat_timing/``,
+and passes only when each fails with the lines listed for it in
+``expected``:
 
 =====================================  ======================================
 Case                                   Expected failure
@@ -365,3 +370,30 @@ Case                                   Expected failure
 ``truncated/``                         a session's figures that stop after
                                        setup, so hold is missing
 =====================================  ======================================
+
+The routed chip has not been timed flat yet. The table below is
+``make flat-timing-placed FLAT_STAGE=4_cts`` on both levels after clock
+tree synthesis, with wires estimated from placement, so every figure is an
+estimate. The SPEFs annotate 99.93% of the drivers. Slack and skew are in
+ns.
+
+======  ======  =========  ========  ==========  =========  =========
+Mode    Corner  Setup WNS  Hold WNS  Lane setup  Lane hold  Lane skew
+======  ======  =========  ========  ==========  =========  =========
+func    slow    -0.166     -0.160    1.478       -0.003     0.369
+func    fast    2.098      -0.468    4.966       -0.402     0.517
+shift   slow    13.133     -0.660    30.211      -0.660     0.173
+shift   fast    13.799     -0.467    32.470      -0.402     0.398
+bist    slow    -2.355     -4.372    1.478       -0.003     0.173
+bist    fast    2.630      -1.046    4.966       -0.402     0.398
+======  ======  =========  ========  ==========  =========  =========
+
+On average the lanes' flops are clocked later than the chip-level flops,
+by 0.37 ns at the slow corner in ``func`` (3.53 against 3.16 ns) and by
+0.52 ns at the fast one (2.07 against 1.56 ns). The snapshot registers in
+the lanes then miss hold by up to 0.40 ns at the fast corner on paths from
+the run builder. The worst ``func`` setup path lies inside the lane's
+blend stage, which the routed lane meets by 0.10 ns at its own sign-off,
+so the placement estimate is the likely cause there. In ``bist`` the worst
+paths end at ``in_afull`` and start at ``rst_n`` and ``out_pause``, whose
+tester budgets the chip's own sign-off judges as well.

@@ -59,9 +59,12 @@ flat-timing:
 	$(FLAT_SUMMARY) $(FLAT_BUILD)/summary.txt $(call flat_folders,$(FLAT_BUILD))
 
 # Placed design, while the routed one is not there
-# Netlists come from each level's 3_place.odb, with wires estimated from
-# placement and ideal clocks, since neither level has a tree yet.
-FLAT_PLACED := $(FLAT_BUILD)/placed
+# Netlists come from each level's database at FLAT_STAGE, with wires
+# estimated from placement. At 3_place neither level has a tree, so the
+# clocks stay ideal there and are propagated from 4_cts on.
+FLAT_STAGE ?= 3_place
+FLAT_PLACED := $(FLAT_BUILD)/$(FLAT_STAGE)
+FLAT_PLACED_CLOCKS := $(if $(filter 3_place,$(FLAT_STAGE)),ideal,propagated)
 
 define flat_export
 read_liberty $(FLAT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -69,7 +72,7 @@ read_liberty $(FLAT_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p
 read_liberty $(FLAT_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $(FLAT_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $(LANE_ABSTRACT)/ingoda_lane_slow.lib
-read_db $(call results,$(1))/3_place.odb
+read_db $(call results,$(1))/$(FLAT_STAGE).odb
 source $(PLATFORM_DIR)/setRC.tcl
 write_verilog $(FLAT_PLACED)/$(1).v
 estimate_parasitics -placement -spef_file $(FLAT_PLACED)/$(1).spef
@@ -78,7 +81,7 @@ endef
 # The recipe writes its script as it is expanded, so the folder must exist
 # before, hence the order-only prerequisite.
 define flat_export_rule
-$(FLAT_PLACED)/$(1).v $(FLAT_PLACED)/$(1).spef &: $(call results,$(1))/3_place.odb | $(FLAT_PLACED)
+$(FLAT_PLACED)/$(1).v $(FLAT_PLACED)/$(1).spef &: $(call results,$(1))/$(FLAT_STAGE).odb | $(FLAT_PLACED)
 	$$(file > $(FLAT_PLACED)/$(1)_export.tcl,$$(call flat_export,$(1)))
 	openroad -no_init -exit -threads $(FLAT_THREADS) $(FLAT_PLACED)/$(1)_export.tcl > $(FLAT_PLACED)/$(1)_export.log 2>&1
 endef
@@ -89,7 +92,7 @@ $(FLAT_PLACED):
 	mkdir -p $@
 
 FLAT_PLACED_INPUTS := $(addprefix $(FLAT_PLACED)/,ingoda_chip.v ingoda_chip.spef ingoda_lane.v ingoda_lane.spef)
-flat_placed_session = $(call flat_session,$(1),$(2),$(3),$(FLAT_PLACED)/ingoda_chip.v,$(4),$(FLAT_PLACED)/ingoda_chip.spef,$(5),ideal,$(6))
+flat_placed_session = $(call flat_session,$(1),$(2),$(3),$(FLAT_PLACED)/ingoda_chip.v,$(4),$(FLAT_PLACED)/ingoda_chip.spef,$(5),$(FLAT_PLACED_CLOCKS),$(6))
 
 flat-timing-placed: $(FLAT_PLACED_INPUTS)
 	rm -rf $(call flat_folders,$(FLAT_PLACED)) $(FLAT_PLACED)/summary.txt

@@ -82,30 +82,10 @@ if { [llength $lanes] == 0 } {
   fail "no instance of ingoda_lane in $chip_netlist"
 }
 
-# Parasitics, the chip's and each lane's under its instance
-set chip_spef $::env(FLAT_CHIP_SPEF)
-set lane_spef $::env(FLAT_LANE_SPEF)
-need_file $chip_spef "chip SPEF"
-need_file $lane_spef "lane SPEF"
-figure chip_spef $chip_spef
-figure lane_spef $lane_spef
-
-proc read_parasitics {} {
-  if { [catch { read_spef $::chip_spef } message] } {
-    fail "read_spef $::chip_spef: $message"
-  }
-  foreach lane $::lanes {
-    if { [catch { read_spef -path [get_full_name $lane] $::lane_spef } message] } {
-      fail "read_spef -path [get_full_name $lane]: $message"
-    }
-  }
-}
-
-read_parasitics
-
 # Constraints
-# The SDC may measure clock arrivals, so the parasitics are read before it.
-# Its set_load on the ports is timed wrongly until they are read again.
+# The SDC comes ahead of the parasitics, because OpenSTA times a set_load
+# given after read_spef wrongly until the SPEF is read again, and reading
+# a SPEF twice without a timing update in between doubles its capacitance.
 set sdc $::env(FLAT_SDC)
 need_file $sdc SDC
 figure sdc $sdc
@@ -124,7 +104,21 @@ set core_period [get_property [get_clocks core_clk] period]
 figure core_clk_period_ns [format %.3f $core_period]
 puts "core_clk period [format %.3f $core_period] ns"
 
-read_parasitics
+# Parasitics, the chip's and each lane's under its instance
+set chip_spef $::env(FLAT_CHIP_SPEF)
+set lane_spef $::env(FLAT_LANE_SPEF)
+need_file $chip_spef "chip SPEF"
+need_file $lane_spef "lane SPEF"
+figure chip_spef $chip_spef
+figure lane_spef $lane_spef
+if { [catch { read_spef $chip_spef } message] } {
+  fail "read_spef $chip_spef: $message"
+}
+foreach lane $lanes {
+  if { [catch { read_spef -path [get_full_name $lane] $lane_spef } message] } {
+    fail "read_spef -path [get_full_name $lane]: $message"
+  }
+}
 
 # Annotation
 # report_parasitic_annotation also lists drivers that load nothing, such as
