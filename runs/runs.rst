@@ -1,12 +1,13 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is at placement
-with ideal clocks and parasitics estimated from placement, in ns, at the
-slow corner (setup) and at the slow and fast corners (hold, before any
-clock tree, so hold is not yet repaired). Area is the placed standard-cell
-area without fill. No run has been global-routed yet, so overflow and DRC
-are not measured.
+Every run that decided something, newest last. Timing is in ns. Placed
+runs are timed with ideal clocks and wires estimated from placement, at
+the slow corner for setup and at the slow and fast corners for hold
+(before any clock tree, so hold is not repaired). Routed runs give the
+sign-off figures (setup at the slow corner, hold at the fast corner, worst
+over the three modes) and the router's violations. Area is the
+standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +129,33 @@ are not measured.
      - 406,114
      - 68.6%
      - `L3 and C5 <gates_and_supplies.rst>`_
+
+   * - L4
+     - 718772d
+     - lane
+     - routed
+     - -0.112
+     - -0.279
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 10,930
+     - 178,423
+     - 75.9%
+     - `L4 <lane_route_1.rst>`_
+   * - L5
+     - 25c26cc
+     - lane
+     - routed
+     - +0.101
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 11,123
+     - 180,879
+     - 76.5%
+     - `L5 <lane_route_2.rst>`_
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

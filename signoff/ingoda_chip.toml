@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/ingoda_chip/results/ihp-sg13g2/ingoda_chip/base/1_2_yosys.v"
 odb = "build/ingoda_chip/results/ihp-sg13g2/ingoda_chip/base/6_final.odb"
-gds = "build/ingoda_chip/results/ihp-sg13g2/ingoda_chip/base/6_final.gds"
+gds = "build/ingoda_chip/results/ihp-sg13g2/ingoda_chip/base/ingoda_chip.gds"
 
 # Corners, with the pads' Liberty at the 3.3 V I/O supply
 [[corner]]
