@@ -9,61 +9,71 @@ engine. It is a full chip in IHP SG13G2 at 117.5 MHz: a 72-pad ring, four
 compositing lanes hardened as one partition (`ingoda_lane`), eight SRAMs,
 SPI control, scan and memory BIST.
 
-![Chip after placement (run C5)](runs/ingoda_chip_placed.png)
+![Lane after routing (run L5)](runs/ingoda_lane_final.png)
 
-The design is **not signed off**. It has been synthesized and placed at
-both levels, and its testbench passes; clock trees, scan stitching,
-routing, GDS and the sign-off runs come next. Placement figures are from
-commit 2b0b150 (runs L3 and C5 in `runs/runs.rst`); the bench and mutant
-figures are from commit 13850ea (`doc/verification.rst`), whose RTL and
-flow are those of 2b0b150.
+The design is **not signed off**. The RTL is frozen at commit aac7c90
+(doc/spec.rst, "RTL freeze and outline"). The lane has gone from its
+sources to GDS, and its sign-off (run L5, commit 25c26cc) passes every
+check but the gate-level simulation from one random start and the record
+of its figures. The chip has been placed and its clock tree built on the
+outline derived at freeze; its routing and sign-off are still to come.
+Bench, coverage and mutant figures are from commit 76f7fa5, whose RTL is
+that of aac7c90.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | placed, ideal clocks: lane WNS +0.321 ns; chip core_clk +0.99 ns, link outputs -0.72 ns, +4.70 ns once the forwarded clock's own 5.42 ns of mux and pad are counted (an estimate; run C5) | runs L3, C5 (placement, not sign-off) |
-| Hold at slow and fast | 0 | not repaired yet (no clock tree) | |
+| Core clock, slow corner | 8.51 ns | lane +0.101 ns at sign-off (all modes); chip +0.011 ns in the flow after the tree | run L5 (sign-off); chip run C7 (flow, not sign-off) |
+| Hold at slow and fast | 0 | lane +0.070 ns at sign-off (fast); chip +0.050 ns in the flow | run L5; run C7 |
 | Cycles per run, 16 objects | 4.0 | 4.000 | bench `workload` |
 | Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
-| Edge latency | 21 cycles | 20 at the pins (an upper bound; 18 in the pipeline) | bench `latency` |
+| Edge latency | 21 cycles | 21 at the pins, an upper bound that holds 3 cycles of output-link wait; 18 in the pipeline (`make latency`) | bench `latency` |
 | Memory test cycles | 12,000 | 5,130 | bench `bist` |
-| Mutants | 85% and 70% | 26 of 30, 20 of 20 | `signoff run --only mutants` |
-| Starting utilization | 56% | 55.96% on the first netlist; 54.8% for the current one on that outline | doc/floorplan.rst, `make check-floorplan` |
+| Mutants | 85% and 70% | chip 26 of 30, 20 of 20; lane 27 of 30, 16 of 20 | `signoff run --only mutants`, run L5 |
+| Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | `signoff run --only coverage`, run L5 |
+| Starting utilization | 56% | 56.02% (floorplan check) and 55.82% (`make utilization`, which counts tie cells as synthesized) | doc/floorplan.rst |
 | Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane) | doc/spec.rst, `scripts/count_cells.py` |
-| Static IR drop | 3% (1% lane, 2% chip) | not run | |
-| Scan chains within 5% | 5% | chains not stitched yet | |
-| Coverage | 90% | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip not run | run L5 |
+| Scan chains within 5% | 5% | 1,092 to 1,097 flops, 0.46% | `make scan-balance` |
+| DRC, LVS, antennas | clean | lane clean; chip not run | run L5 |
 
 ## Closed and open
 
 Closed:
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`),
-  floorplan (`doc/floorplan.rst`), verification plan
-  (`doc/verification.rst`) and the design review table
-  (`doc/design_review.rst`), with every case of both reviews fixed and
-  its bench run passing.
+- Specification, interface, floorplan, verification plan and design
+  review table in `doc/`, with every review case fixed and its bench run
+  passing.
 - Full RTL of every unit at full size, the reference model and the
-  self-checking chip testbench: all twelve runs pass, and the mutant
-  check passes; both run in CI.
-- Constraints for both levels in `func`, `shift` and `bist`;
-  `signoff run --early` passes its checks at both levels.
-- Both levels placed on the designed floorplan, which the floorplan check
-  holds to its targets (layers, keep-outs, macro legality and
-  orientation, supplies, pins, pad order, starting utilization).
+  self-checking chip testbench; all twelve runs pass, and coverage and
+  mutants pass, all in CI.
+- RTL freeze, and the chip outline derived from the frozen netlist at 56%.
+- Scan stitching by location (eight chains, eight segments in each lane),
+  the clock trees with the SRAM clock lead in the lane, routing and GDS of
+  the lane, and its sign-off in `func`, `shift` and `bist` at the slow,
+  typical and fast corners: timing, electrical, clocks, DRC, LVS,
+  antennas, IR drop, power, equivalence and the RTL comparison pass.
+- Own checks, each seen failing on its bad input: floorplan, starting
+  utilization, macro pins, scan balance, scan shift, supply current,
+  four-state reset simulation, internal latency, flat timing and the
+  chip's density fill (`doc/checks.rst`).
 
 Open (see `signoff/pending`, `runs/` and the verification plan):
+- The chip's routing, finished GDS and sign-off.
+- The lane's gate-level simulation fails from one of the three random
+  starts (`irq` low where the model expects it high, run L5).
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
   lane count"); LANES stays at 4 because three lanes miss the throughput.
-- Four surviving mutants without a test (listed in the verification
-  plan), coverage and gate-level simulation.
-- Scan stitching, clock trees with the macro clock lead, routing, GDS,
-  and every sign-off check that needs a layout: timing with parasitics,
-  power, IR drop, DRC and LVS. The outline is redrawn at RTL freeze.
-- The project's own scripts for scan shift, the four-state reset
-  simulation, flat timing, internal latencies, supply current and macro
-  pins.
+- Four surviving chip mutants without a test (listed in the verification
+  plan).
+- The FIFO macros' link-side clock pins do not lead their registers: the
+  output FIFO's read port lags the out_clk registers by about 0.6 ns and
+  the span FIFO's write port is level with the in_clk registers (run C7).
+- In the chip the lanes' clk pins are balanced only to within about 0.5 ns
+  of the chip's registers; flat timing at the clock-tree stage read a
+  snapshot hold miss of -0.40 ns at the fast corner (`doc/checks.rst`).
+- `in_afull` leaves through one NAND gate after its flop, not straight
+  from the flop as the specification says.
 
 ## Build and test
 
@@ -75,16 +85,25 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the specification checks and the testbench through
-`signoff run signoff/ingoda_chip.toml --only lock,design,bench,mutants`, the
-lane's flow through placement with its floorplan check, the chip's
-synthesis on the lane's views, and `signoff run --early` on both levels.
+It runs the specification checks, the testbench, coverage and mutants
+through `signoff run signoff/ingoda_chip.toml --only
+lock,design,bench,coverage,mutants`, the lane's flow through placement
+with its floorplan check, the chip's synthesis on the lane's views,
+`signoff run --early` on both levels, and the own checks that need no
+layout (utilization, macro pins, scan balance of the placed lane, the
+four-state simulation and the latency check, each with its bad case).
 
-Other targets: `make lane` and `make chip` (through placement),
-`make abstract` (the lane's LEF and Liberty, one corner a session),
-`make check-floorplan`, and `make ingoda_lane-report` or
-`make ingoda_chip-report` for the placed figures and pictures. Results go
-to `build/`, which may be a link to a cache folder.
+`make signoff` builds both levels from a clean checkout to GDS (`make
+layout`: the lane, its views from the routed lane, the chip, and the
+chip's seal ring and fill), then runs `signoff run` on each level and
+every own check with its bad case. Each flow stage (`make
+ingoda_lane-place`, `make ingoda_chip-route` and so on) keeps a stamp of
+its inputs' content and is cleaned and run again when that changes. Other
+targets: `make abstract` (the lane's LEF and Liberty, one corner a
+session), `make check-floorplan`, `make ingoda_lane-report
+REPORT_STAGE=6_final` for a stage's figures and picture, and the own
+checks in `mk/`. Results go to `build/`, which may be a link to a cache
+folder.
 
 ## Layout of the repository
 
