@@ -8,7 +8,8 @@ BAD_GDS := tests/cases/gds/density_bad
 
 .PHONY: ingoda_chip-gds ingoda_chip-gds-bad
 
-ingoda_chip-gds: $(CHIP_GDS_DIR)/ingoda_chip.gds
+ingoda_chip-gds: ingoda_chip-finish
+	$(MAKE) --no-print-directory $(CHIP_GDS_DIR)/ingoda_chip.gds
 	@cat $(GDS_WORK)/density.rpt
 
 # The finished GDS reaches the results only once its density report passes
