@@ -37,3 +37,15 @@ Cell area                                  178,423 um2  180,879 um2
 DRC (862 KLayout rules), LVS (35,025 instances, 11,417 nets, 306 ports),
 antennas, routing, equivalence and the RTL comparison all passed. The
 chip's views were written from this run one corner a session.
+
+The gate-level failure came from the bench, not the lane. The SPI frame
+logic is reset while ``spi_cs_n`` is high, and the bench held ``spi_cs_n``
+high from time 0, so the reset never had a falling edge in simulation and
+a random start (seed3) left the frame counter at 45; the first register
+write was lost and ``irq`` stayed low. With the same seed the all-RTL
+bench failed alike. The bench now holds ``spi_cs_n`` low until ``rst_n``
+has fallen (commit 0ab26fa). ``signoff run signoff/ingoda_lane.toml
+--record`` on that commit, with the layout of L5, then gave SIGNOFF PASS:
+28 checks passed, and frozen, rebuilt, levels, goals, faults and record
+(whose figures it wrote to runs/signoff.csv) had nothing to judge. The
+verdict lines are in runs/signoff_ingoda_lane.txt.

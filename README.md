@@ -12,10 +12,9 @@ SPI control, scan and memory BIST.
 ![Lane after routing (run L5)](runs/ingoda_lane_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit aac7c90
-(doc/spec.rst, "RTL freeze and outline"). The lane has gone from its
-sources to GDS, and its sign-off (run L5, commit 25c26cc) passes every
-check but the gate-level simulation from one random start and the record
-of its figures. The chip has been placed and its clock tree built on the
+(doc/spec.rst, "RTL freeze and outline"). The compositing lane is **signed off**:
+`signoff run signoff/ingoda_lane.toml` gave SIGNOFF PASS on commit 0ab26fa
+with the layout of run L5 (`runs/signoff_ingoda_lane.txt`). The chip has been placed and its clock tree built on the
 outline derived at freeze; its routing and sign-off are still to come.
 Bench, coverage and mutant figures are from commit 76f7fa5, whose RTL is
 that of aac7c90.
@@ -60,8 +59,6 @@ Closed:
 
 Open (see `signoff/pending`, `runs/` and the verification plan):
 - The chip's routing, finished GDS and sign-off.
-- The lane's gate-level simulation fails from one of the three random
-  starts (`irq` low where the model expects it high, run L5).
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
   lane count"); LANES stays at 4 because three lanes miss the throughput.
 - Four surviving chip mutants without a test (listed in the verification
