@@ -62,7 +62,9 @@ First review
      - serious
      - About 1.0 ns lead on every macro clock pin, link-side ports
        included; the rest by hold buffers.
-     - timing after clock tree synthesis at both corners (planned)
+     - lane sign-off, run L5 (SRAM clock pins 0.97 ns ahead, hold +0.070
+       ns at the fast corner); chip clock tree, run C7, where the link-side
+       ports do not lead (open)
    * - R6
      - ``acc + alpha * (src - acc)`` puts a subtract, a 9 x 8 multiply and
        an add in the loop, about 9 to 10 ns.
@@ -90,7 +92,8 @@ First review
      - serious
      - Test-mode reset bypass, soft resets held off by ``test_mode``,
        ``rst_n`` held high while shifting.
-     - scan shift simulation (planned)
+     - ``make scan-shift``: four patterns through all eight chains of the
+       chip's netlist at the clock-tree stage, run C7
    * - R10
      - Four-word span packets cap throughput at one run every 4.7 cycles.
      - serious
@@ -121,12 +124,14 @@ First review
      - minor
      - The lane's own tree builds the lead; the chip balances the lane's
        clock pin.
-     - lane clock tree report and flat timing (planned)
+     - lane sign-off, run L5; ``make flat-timing`` (at the clock-tree
+       stage the lanes were clocked 0.37 to 0.52 ns after the chip's
+       flops, open)
    * - R15
      - Two segments per lane cannot balance eight chains at five lanes.
      - minor
      - Eight segments per lane.
-     - scan chain balance script (planned)
+     - ``make scan-balance``: 1,092 to 1,097 flops a chain, run C7
    * - R16
      - At five lanes the output link caps throughput below the lane rate.
      - minor
@@ -162,8 +167,8 @@ Second review
      - The controller starts the collars from a two-flop synchronized copy
        of ``rst_n``; until then every memory test register holds its
        reset value.
-     - bench ``bist`` and ``bist_fail``; four-state reset simulation
-       (planned)
+     - bench ``bist`` and ``bist_fail``; ``make fourstate`` (no unknown
+       on any output after reset, in func and bist)
    * - S3
      - Nothing tells a lane which group contains which, so nested group
        opacities cannot be applied.
