@@ -157,5 +157,19 @@ standard-cell area without fill.
      - 76.5%
      - `L5 <lane_route_2.rst>`_
 
+   * - C7
+     - e6d6421
+     - chip
+     - routed
+     - -1.067
+     - -21.67
+     - -0.072 (fast)
+     - 0
+     - 0
+     - 30,017
+     - 488,749
+     - 72.2%
+     - `C6, C7 <chip_cts_1.rst>`_, `C7 <chip_route_1.rst>`_
+
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

@@ -9,13 +9,16 @@ engine. It is a full chip in IHP SG13G2 at 117.5 MHz: a 72-pad ring, four
 compositing lanes hardened as one partition (`ingoda_lane`), eight SRAMs,
 SPI control, scan and memory BIST.
 
-![Lane after routing (run L5)](runs/ingoda_lane_final.png)
+![Chip after routing (run C7)](runs/ingoda_chip_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit aac7c90
 (doc/spec.rst, "RTL freeze and outline"). The compositing lane is **signed off**:
 `signoff run signoff/ingoda_lane.toml` gave SIGNOFF PASS on commit 0ab26fa
-with the layout of run L5 (`runs/signoff_ingoda_lane.txt`). The chip has been placed and its clock tree built on the
-outline derived at freeze; its routing and sign-off are still to come.
+with the layout of run L5 (`runs/signoff_ingoda_lane.txt`). The chip has reached GDS with seal ring and fill on the
+outline derived at freeze (run C7, commit e6d6421 with the diode fix of
+5419f7a), and its first sign-off fails with every miss listed in
+`signoff/pending` (`runs/chip_route_1.rst`); its DRC and LVS were still
+running when these figures were written and are not judged here.
 Bench, coverage and mutant figures are from commit 76f7fa5, whose RTL is
 that of aac7c90.
 
@@ -23,8 +26,8 @@ that of aac7c90.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | lane +0.101 ns at sign-off (all modes); chip +0.011 ns in the flow after the tree | run L5 (sign-off); chip run C7 (flow, not sign-off) |
-| Hold at slow and fast | 0 | lane +0.070 ns at sign-off (fast); chip +0.050 ns in the flow | run L5; run C7 |
+| Core clock, slow corner | 8.51 ns | lane +0.101 ns (all modes); chip -1.067 ns (func, 39 endpoints, lane outputs into the formatter) | sign-off, runs L5 and C7 |
+| Hold at slow and fast | 0 | lane +0.070 ns (fast); chip -0.072 ns (fast, 5 endpoints) | sign-off, runs L5 and C7 |
 | Cycles per run, 16 objects | 4.0 | 4.000 | bench `workload` |
 | Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
 | Edge latency | 21 cycles | 21 at the pins, an upper bound that holds 3 cycles of output-link wait; 18 in the pipeline (`make latency`) | bench `latency` |
@@ -33,9 +36,10 @@ that of aac7c90.
 | Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | `signoff run --only coverage`, run L5 |
 | Starting utilization | 56% | 56.02% (floorplan check) and 55.82% (`make utilization`, which counts tie cells as synthesized) | doc/floorplan.rst |
 | Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane) | doc/spec.rst, `scripts/count_cells.py` |
-| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip not run | run L5 |
+| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip passes its 2% | sign-off, runs L5 and C7 |
 | Scan chains within 5% | 5% | 1,092 to 1,097 flops, 0.46% | `make scan-balance` |
-| DRC, LVS, antennas | clean | lane clean; chip not run | run L5 |
+| DRC, LVS, antennas | clean | lane clean; chip antennas clean, routing 0 violations, DRC and LVS not finished | runs L5 and C7 |
+| Gate-level simulation | passes | lane and chip pass from every start | sign-off, runs L5 and C7 |
 
 ## Closed and open
 
@@ -58,7 +62,12 @@ Closed:
   chip's density fill (`doc/checks.rst`).
 
 Open (see `signoff/pending`, `runs/` and the verification plan):
-- The chip's routing, finished GDS and sign-off.
+- The chip's sign-off (run C7): setup and hold, clock port skew,
+  electrical limits, the scan crossing at the first lane, the lane scan
+  inputs in equivalence and the RTL comparison, and the pad terminals
+  above Metal5. The early and root clocks that the flow gave the strobed
+  outputs and the link registers break the port budgets, and must be
+  replaced. DRC and LVS of the chip have not run to the end.
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
   lane count"); LANES stays at 4 because three lanes miss the throughput.
 - Four surviving chip mutants without a test (listed in the verification
@@ -66,9 +75,10 @@ Open (see `signoff/pending`, `runs/` and the verification plan):
 - The FIFO macros' link-side clock pins do not lead their registers: the
   output FIFO's read port lags the out_clk registers by about 0.6 ns and
   the span FIFO's write port is level with the in_clk registers (run C7).
-- In the chip the lanes' clk pins are balanced only to within about 0.5 ns
-  of the chip's registers; flat timing at the clock-tree stage read a
-  snapshot hold miss of -0.40 ns at the fast corner (`doc/checks.rst`).
+- In the chip the lanes' clk pins arrive up to 0.84 ns later than they
+  should; flat timing at the clock-tree stage read a snapshot hold miss of
+  -0.40 ns at the fast corner (`doc/checks.rst`). Flat timing has not been
+  run on the routed chip.
 - `in_afull` leaves through one NAND gate after its flop, not straight
   from the flop as the specification says.
 
