@@ -25,19 +25,42 @@ FLAT_LIBS_fast := $(FLAT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.
 
 # Netlists and parasitics of the routed levels
 # signoff extracts each corner with its own RC and names the SPEF after the
-# corner. FLAT_SOURCE = flow takes the flow's 6_final.v and its single
-# 6_final.spef at both corners instead.
+# corner. FLAT_SOURCE = flow takes the flow's single 6_final.spef at both
+# corners instead. Its netlist is written again from 6_final.odb, because
+# the flow's 6_final.v leaves out the antenna diodes that the SPEF still
+# names, and the nets through them would lose their parasitics.
 FLAT_SOURCE ?= signoff
 FLAT_SIGNOFF ?= $(BUILD)/signoff
+FLAT_SIGNOFF_ingoda_chip ?= $(FLAT_SIGNOFF)/ingoda_chip
+FLAT_SIGNOFF_ingoda_lane ?= $(FLAT_SIGNOFF)/ingoda_lane
+FLAT_FLOW := $(FLAT_BUILD)/flow
 FLAT_CORNER_NAME_slow := slow_1p08V_125C
 FLAT_CORNER_NAME_fast := fast_1p32V_m40C
 ifeq ($(FLAT_SOURCE),flow)
-flat_netlist = $(call results,$(1))/6_final.v
+flat_netlist = $(FLAT_FLOW)/$(1).v
 flat_spef = $(call results,$(1))/6_final.spef
+FLAT_INPUTS := $(FLAT_FLOW)/ingoda_chip.v $(FLAT_FLOW)/ingoda_lane.v
 else
-flat_netlist = $(FLAT_SIGNOFF)/$(1)/layout/final.v
-flat_spef = $(FLAT_SIGNOFF)/$(1)/parasitics/$(FLAT_CORNER_NAME_$(2)).spef
+flat_netlist = $(FLAT_SIGNOFF_$(1))/layout/final.v
+flat_spef = $(FLAT_SIGNOFF_$(1))/parasitics/$(FLAT_CORNER_NAME_$(2)).spef
+FLAT_INPUTS :=
 endif
+
+define flat_flow_export
+read_db $(call results,$(1))/6_final.odb
+write_verilog $(FLAT_FLOW)/$(1).v
+endef
+
+define flat_flow_rule
+$(FLAT_FLOW)/$(1).v: $(call results,$(1))/6_final.odb | $(FLAT_FLOW)
+	$$(file > $(FLAT_FLOW)/$(1)_export.tcl,$$(call flat_flow_export,$(1)))
+	openroad -no_init -exit $(FLAT_FLOW)/$(1)_export.tcl > $(FLAT_FLOW)/$(1)_export.log 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call flat_flow_rule,$(level))))
+
+$(FLAT_FLOW):
+	mkdir -p $@
 
 # One sta session
 # Arguments: mode, corner, folder, chip netlist, lane netlist, chip SPEF,
@@ -53,7 +76,7 @@ flat_session = echo "flat timing: $(1) $(2) in $(3)"; mkdir -p $(3); \
 flat_folders = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(1)/$(mode)_$(corner)))
 
 # Routed design
-flat-timing:
+flat-timing: $(FLAT_INPUTS)
 	rm -rf $(call flat_folders,$(FLAT_BUILD)) $(FLAT_BUILD)/summary.txt
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner),$(FLAT_BUILD)/$(mode)_$(corner),$(call flat_netlist,ingoda_chip),$(call flat_netlist,ingoda_lane),$(call flat_spef,ingoda_chip,$(corner)),$(call flat_spef,ingoda_lane,$(corner)),propagated,constraints/ingoda_chip/$(mode).sdc)))
 	$(FLAT_SUMMARY) $(FLAT_BUILD)/summary.txt $(call flat_folders,$(FLAT_BUILD))
