@@ -301,9 +301,14 @@ fast    cells ``*_fast_1p32V_m40C``,        ``parasitics/fast_1p32V_m40C.spef``
 The netlists are the sign-off runs' ``layout/final.v`` of both levels,
 and their parasitics are extracted with maximum RC at the slow corner and
 minimum RC at the fast one. ``make signoff`` writes both before it runs
-this check. ``FLAT_SIGNOFF`` names another output folder, and
-``FLAT_SOURCE=flow`` takes the flow's ``6_final.v`` and ``6_final.spef``
-instead, which is one nominal extraction used at both corners.
+this check. ``FLAT_SIGNOFF`` names another output folder for both levels,
+and ``FLAT_SIGNOFF_ingoda_chip`` or ``FLAT_SIGNOFF_ingoda_lane`` names it
+for one level. ``FLAT_SOURCE=flow`` takes the flow's ``6_final.spef``
+instead, which is one nominal extraction used at both corners. Its
+netlists are written again from ``6_final.odb`` into
+``build/flat_timing/flow/``, because the flow's ``6_final.v`` leaves out
+the antenna diodes that the SPEF still names. With that netlist the
+boundary nets lost part of their parasitics (98.91% annotated).
 
 Every session reports the worst slack and the TNS for setup and hold over
 all path groups, recovery and removal included. It also reports the worst
@@ -371,29 +376,43 @@ Case                                   Expected failure
                                        setup, so hold is missing
 =====================================  ======================================
 
-The routed chip has not been timed flat yet. The table below is
-``make flat-timing-placed FLAT_STAGE=4_cts`` on both levels after clock
-tree synthesis, with wires estimated from placement, so every figure is an
-estimate. The SPEFs annotate 99.93% of the drivers. Slack and skew are in
-ns.
+Results
+~~~~~~~
 
-======  ======  =========  ========  ==========  =========  =========
-Mode    Corner  Setup WNS  Hold WNS  Lane setup  Lane hold  Lane skew
-======  ======  =========  ========  ==========  =========  =========
-func    slow    -0.166     -0.160    1.478       -0.003     0.369
-func    fast    2.098      -0.468    4.966       -0.402     0.517
-shift   slow    13.133     -0.660    30.211      -0.660     0.173
-shift   fast    13.799     -0.467    32.470      -0.402     0.398
-bist    slow    -2.355     -4.372    1.478       -0.003     0.173
-bist    fast    2.630      -1.046    4.966       -0.402     0.398
-======  ======  =========  ========  ==========  =========  =========
+We ran ``make flat-timing`` on the routed chip of run C7 and the signed-off
+lane of run L5, with the parasitics that signoff extracted for each corner.
+The SPEFs annotate 99.93% of the drivers, every instance links, and the
+check fails. Slack and skew are in ns.
 
-On average the lanes' flops are clocked later than the chip-level flops,
-by 0.37 ns at the slow corner in ``func`` (3.53 against 3.16 ns) and by
-0.52 ns at the fast one (2.07 against 1.56 ns). The snapshot registers in
-the lanes then miss hold by up to 0.40 ns at the fast corner on paths from
-the run builder. The worst ``func`` setup path lies inside the lane's
-blend stage, which the routed lane meets by 0.10 ns at its own sign-off,
-so the placement estimate is the likely cause there. In ``bist`` the worst
-paths end at ``in_afull`` and start at ``rst_n`` and ``out_pause``, whose
-tester budgets the chip's own sign-off judges as well.
+======  ======  =========  =========  ========  ========  ==========  =========  =========
+Mode    Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Lane setup  Lane hold  Lane skew
+======  ======  =========  =========  ========  ========  ==========  =========  =========
+func    slow    -1.678     -44.807    -1.273    -102.789  -1.678      1.170      0.840
+func    fast    2.351      0.000      -1.166    -88.176   4.030       0.123      0.723
+shift   slow    4.378      0.000      -1.273    -102.796  28.153      1.171      0.676
+shift   fast    6.541      0.000      -1.166    -88.179   32.282      0.123      0.639
+bist    slow    -1.920     -51.493    -1.332    -116.410  -1.678      1.170      0.676
+bist    fast    0.243      0.000      -1.166    -89.512   4.030       0.123      0.639
+======  ======  =========  =========  ========  ========  ==========  =========  =========
+
+The lanes' flops are clocked late against the chip-level flops. In
+``func`` at the slow corner the chip's flops have a mean arrival of
+2.79 ns, and lanes 0 to 3 have 2.89, 3.63, 3.10 and 3.63 ns, so lanes 1
+and 3 are 0.84 ns late. At the fast corner they are 0.72 ns late. The
+worst setup path leaves lane 1 (``u_attr/u_bist/done``) and ends at
+``u_core/u_bist/bist_done`` with -1.678 ns.
+
+Every lane's attribute SRAM misses hold, by 0.27 ns (lane 0) to 1.17 ns
+(lane 1) at the fast corner and by up to 1.27 ns at the slow one. The
+SRAM's ``A_CLK`` and ``A_BIST_CLK`` sit on the net of the lane's ``clk``
+port, so at the chip they hang on the chip's clock buffer that drives the
+lane pin, and their slew at the fast corner is 0.84 ns in lane 0 and
+1.98 ns in lanes 1 and 3. The lane's own sign-off drives that port from a
+``sg13g2_buf_4`` and does not see this. In ``bist`` the worst setup path
+runs from ``in_data[0]`` to ``u_core/u_spi/spi_miso`` (-1.920 ns), and the
+worst hold path from ``rst_n`` to a reset synchronizer (-1.332 ns). Both
+are chip-level tester paths, which the chip's own sign-off judges too.
+
+With the flow's nominal ``6_final.spef`` at both corners
+(``FLAT_SOURCE=flow``) the same paths lead, at -1.038 ns setup and
+-1.313 ns hold.
