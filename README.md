@@ -77,8 +77,10 @@ Open (see `signoff/pending`, `runs/` and the verification plan):
   the span FIFO's write port is level with the in_clk registers (run C7).
 - In the chip the lanes' clk pins arrive up to 0.84 ns later than they
   should; flat timing at the clock-tree stage read a snapshot hold miss of
-  -0.40 ns at the fast corner (`doc/checks.rst`). Flat timing has not been
-  run on the routed chip.
+  -0.40 ns at the fast corner. Flat timing of the routed chip (run C7 with
+  lane L5, sign-off parasitics) fails: setup -1.678 ns from lane 1 to the
+  BIST controller, hold -1.27 ns at SRAM clock pins, lanes 1 and 3
+  clocked 0.84 ns after the chip's flops (`doc/checks.rst`).
 - `in_afull` leaves through one NAND gate after its flop, not straight
   from the flop as the specification says.
 
