@@ -263,6 +263,134 @@ their sandwiches. Up to placement no tree is built. The tree settings are
 clusters of at most 8 sinks (the library's fanout limit) and a buffer
 every 100 um.
 
+Seal ring and fill
+------------------
+
+``make ingoda_chip-gds`` brings the chip's flow up to date and turns its
+``6_final.gds`` into the finished ``ingoda_chip.gds`` in the same results
+folder. It adds the PDK's seal ring and density fill as plain shapes in the
+top cell ``ingoda_chip``, so no cell is added, moved or changed, and no device
+layer lies over a cell. ``flow/scripts/chip_gds.py`` draws both, and
+``flow/scripts/gds_density.py`` then measures the density. The GDS is copied
+into the results only when that report passes, and the target prints the
+report.
+
+The seal ring is the PDK's own, from its ``sealring.py``, made for the die
+area that the GDS carries on layer 189/4. Its boundary (EdgeSeal 39/4) covers
+the whole die, which is also the area the density rules divide by. Its
+passivation ring starts 25 um in from the die edge and its metal ends 36.4 um
+in, well clear of the bond pads at 70 um. The ring is flattened into the top
+cell without its two text labels. Note that the script hands its width to the
+PCell's y extent, so for a die that is not square the die's height goes in as
+the width.
+
+Fill goes everywhere inside the ring and at least 5 um away from it (Seal.b
+asks 4.9 um of drawn Activ), except in the I/O ring's pad, corner and filler
+cells and in the bond pads. The die is cut into 100 um tiles, which four
+processes fill row by row.
+
+Metal fill keeps 0.42 um from every drawn shape and pin of its layer
+(MFil.c), at any depth of the hierarchy, and 3.05 um on the top metals
+(TM1Fil.c). It also goes over the standard cells, the lanes and, on Metal5 and
+above, the SRAMs, because only device layers must stay off a cell. On the
+layers they draw (Metal1 to Metal4) the SRAMs count as solid, which spares us
+flattening their arrays, whose density is already 37 to 47%. Each layer gets
+up to three passes:
+
+==========  ===========================  ===============================
+Layer       First pass, one grid          Later passes, grid per gap
+==========  ===========================  ===============================
+Metal1      4.58 um squares, 0.42 apart   4.9 x 1.0 um, then 1.0 x 1.0 um
+Metal2      4.58 um squares, 0.42 apart   1.0 x 4.9 um, then 1.0 x 1.0 um
+Metal3      3.6 um squares, 1.4 apart     4.9 x 1.0 um, then 1.0 x 1.0 um
+Metal4      3.6 um squares, 1.4 apart     1.0 x 4.9 um, then 1.0 x 1.0 um
+Metal5      3.6 um squares, 1.4 apart     4.9 x 1.0 um, then 1.0 x 1.0 um
+TopMetal1   6.95 um squares, 3.05 apart   5.0 um squares, 3.05 apart
+TopMetal2   6.95 um squares, 3.05 apart   5.0 um squares, 3.05 apart
+==========  ===========================  ===============================
+
+The first pass fills open ground. The later ones lay rectangles along the
+routing direction into the gaps between wires, 0.42 um apart, and pick their
+grid for each free polygon, because squares on one grid miss most of those
+gaps. The pad ring and the bond pads cover more than a quarter of the die at
+81% to 100% on Metal3 to TopMetal1, so the first pass on those layers is kept
+at 52% to stay under the global 60%. The pads hold far less Metal1 and
+Metal2, so those two need the dense first pass (84%) to reach 35%.
+
+Activ and GatPoly fill come as one tile on a 5 um grid: a 3.4 um Activ
+square under a 4.0 x 3.8 um GatPoly square, which overlaps it by at least
+0.2 um (GFil.j asks 0.18 um). The PDK's own filler also lays GatPoly fill
+across Activ fill, and Magic's technology file puts the two fill layers on
+separate planes, where they form no device. We cover the whole square because the cells hold GatPoly
+at only 10% of the die against the 15% it needs. The tile keeps 1.1 um
+from every cell outline and from every device shape of the top cell (AFil.c,
+AFil.d, GFil.d, GFil.e), so it lands only where there is no cell at all: the
+macro keep-outs, the band between the core and the pads, the gaps between
+bond pads and the band inside the seal ring.
+
+Density rules
+~~~~~~~~~~~~~
+
+The report reads the limits from the PDK's rule values
+(``sg13g2_tech_default.json``) each time it runs:
+
+==============  ===============  ====================
+Layer           Die              800 um windows
+==============  ===============  ====================
+Activ           35 to 55%        25 to 65%
+GatPoly         at least 15%
+Metal1 to 5     35 to 60%        25 to 75%
+TopMetal1, 2    25 to 70%
+==============  ===============  ====================
+
+Drawn shapes, fill and (for Activ) the mask datatype count, and slits are
+taken out, as in the PDK deck. The area is the prBoundary if there is one,
+else the seal ring's boundary, else the layout's extent. Windows are stepped
+by 400 um from the lower left corner, with one more row and column that end
+on the top and right edges where the steps fall short of them, as the PDK
+deck places them. On this die that makes 36 windows. The report sums merged
+areas over 100 um tiles, which both kinds of windows are made of.
+
+``make ingoda_chip-gds-bad`` writes a 1.9 mm die from
+``tests/cases/gds/density_bad.py`` whose Activ, GatPoly, Metal2, Metal3 and
+TopMetal2 break the global or the window limits, and passes only when the
+report fails with every line of ``density_bad.expected``.
+
+Result
+~~~~~~
+
+On the routed chip the whole step took 4 minutes on four processes, 76 to
+88 s of it for the ring and the fill and the rest for the report, while other
+jobs shared the machine. It adds 1.36 million fill shapes. Every layer below TopMetal1 starts under its minimum, and every
+layer ends inside its limits:
+
+==========  ============  ============  =====================
+Layer       Before (%)    After (%)     After, windows (%)
+==========  ============  ============  =====================
+Activ       30.27         36.65         29.67 to 42.23
+GatPoly     10.03         17.62
+Metal1      28.12         49.31         44.59 to 53.49
+Metal2      17.03         39.69         30.30 to 54.13
+Metal3      34.03         49.91         32.29 to 56.19
+Metal4      32.80         52.52         37.61 to 56.96
+Metal5      31.59         55.24         40.66 to 59.72
+TopMetal1   29.85         50.01
+TopMetal2   26.10         45.79
+==========  ============  ============  =====================
+
+The PDK's own density deck (``rule_decks/density.drc``, 11 minutes on four
+threads) gives the same global figures and no marker. Its main deck with only
+the fill, seal ring and grid tables (``-rd no_feol=true -rd no_beol=true`` and
+``tables`` set to ``activfiller gatpolyfiller metalnfiller topmetal1filler
+topmetal2filler sealring offgrid``, 31 minutes) finds no marker on the fill or
+the ring. Its 32 off-grid markers lie on Metal1 pins inside the PDK's own
+clamp and SRAM cells. The other fill rules (widths and the space between fill
+shapes, GFil.j) hold by the sizes above, and neither deck checks them.
+
+Metal2 has the least margin, 4.7 points over its global minimum, because
+routed areas leave few gaps wide enough for fill. GatPoly comes next with 2.6
+points, and seven eighths of its fill lies outside the core.
+
 Checks
 ------
 
