@@ -49,10 +49,15 @@ clean-platform:
 # ORFS goes by file dates, so each stage keeps a stamp of its inputs'
 # content and of the stage before it, and is cleaned and run again when
 # that changes. Every level reads the RTL, its constraints, its settings and
-# the flow scripts; the chip also reads the lane's views, from the clock
-# tree on the lane's insertion delay, and at the end the lane's GDS.
+# the flow scripts that its settings name; the chip also reads the lane's
+# views, from the clock tree on the lane's insertion delay, and at the end
+# the lane's GDS.
+scripts_ingoda_lane = scan_replace lane_macro rows lane_pdn lane_supply_pins lane_pins fastroute \
+	scan_stitch global_connect post_cts
+scripts_ingoda_chip = chip_pads scan_replace chip_macros rows chip_pdn fastroute chip_global_place scan_stitch \
+	chip_scan_stitch global_connect post_cts chip_clocks chip_scan_hold lane_diodes
 level_inputs = rtl/*.sv designs/$(1).json constraints/$(1)/*.sdc flow/$(1)/config.mk \
-	flow/scripts/*.tcl /opt/signoff/sdc.tcl $(PLATFORM_STAMP)
+	$(patsubst %,flow/scripts/%.tcl,$(scripts_$(1))) /opt/signoff/sdc.tcl $(PLATFORM_STAMP)
 LANE_VIEWS = $(LANE_ABSTRACT)/ingoda_lane.lef $(LANE_ABSTRACT)/ingoda_lane_fast.lib \
 	$(LANE_ABSTRACT)/ingoda_lane_typ.lib $(LANE_ABSTRACT)/ingoda_lane_slow.lib
 stage_inputs_ingoda_lane =
@@ -84,7 +89,20 @@ endef
 
 stage_before = $(if $(filter floorplan,$(1)),synth,$(if $(filter place,$(1)),floorplan,$(if $(filter cts,$(1)),place,$(if $(filter route,$(1)),cts,$(if $(filter finish,$(1)),route,)))))
 $(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_lane,$(stage),,$(call stage_before,$(stage)))))
-$(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_chip,$(stage),$(if $(filter synth,$(stage)),abstract,),$(call stage_before,$(stage)))))
+chip_stage_before = $(if $(filter finish,$(1)),eco,$(call stage_before,$(1)))
+$(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_chip,$(stage),$(if $(filter synth,$(stage)),abstract,),$(call chip_stage_before,$(stage)))))
+
+# Post-route repair of the chip on extracted parasitics, between route and
+# finish. It reads 5_3_fillcell.odb and writes 5_route.odb in its place, so
+# it can run again on its own.
+.PHONY: ingoda_chip-eco clean-ingoda_chip-eco
+ingoda_chip-eco: $(PLATFORM_STAMP) ingoda_chip-route
+	scripts/run_stage.sh $(call stamp,ingoda_chip,eco) $(call stamp,ingoda_chip,route) \
+	  $(call level_inputs,ingoda_chip) $(call stage_inputs_ingoda_chip,route) flow/scripts/route_eco.tcl -- \
+	  $(call orfs,ingoda_chip) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+clean-ingoda_chip-eco:
+	rm -f $(call stamp,ingoda_chip,eco)
 
 $(foreach level,$(LEVELS),$(eval $(call report_rule,$(level))))
 
