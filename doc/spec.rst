@@ -515,7 +515,11 @@ chip still composites (with ``test_mode`` alone the lane's snapshot
 buffers would reload on every cycle there). In test mode the domain resets bypass their synchronizers and the
 soft resets are held off, so a bit shifting through a synchronizer or a
 control register never clears a chain. The tester holds ``rst_n`` high
-while it shifts.
+while it shifts, and in both test modes it changes ``rst_n`` only while
+``core_clk`` is stopped: the domain resets come straight from ``rst_n``
+there, and a release that met a clock edge could leave the registers of one
+domain a cycle apart. The test constraints therefore bound ``rst_n`` to one
+period and keep no removal check on it, as in ``func``.
 
 The memory test runs one collar per wrapper on the clock of its read
 port, which is ``core_clk`` in ``bist`` mode. The span and output FIFO

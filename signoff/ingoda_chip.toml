@@ -62,15 +62,19 @@ output_ns = [0.0, 0.0]
 
 # Tester budgets in the test modes
 [[timing.port]]
-name = "rst_n"
-modes = ["shift", "bist"]
-input_pct = [10, 15]
-
-[[timing.port]]
 name = "*"
 modes = ["shift", "bist"]
 input_pct = [20, 30]
 output_ns = [0.0, 0.0]
+
+# Registers clocked apart for pin timing
+[[timing.offset]]
+name = ["u_core/u_bist/bist_done$*", "u_core/u_bist/bist_fail$*", "u_core/u_regs/irq$*", "u_core/u_span_fifo/in_afull$*"]
+reason = "the tester, or the host for irq and in_afull, strobes these outputs at the next edge, and their pads spend most of the period in the board's 10 pF, so their registers take their clock 2 ns ahead of the mean, near the root of their tree"
+
+[[timing.offset]]
+name = ["u_core/u_in_link/word[*", "u_core/u_in_link/word_valid$*", "u_core/u_out_link/out_data[*", "u_core/u_out_link/out_valid$*"]
+reason = "the link registers work against the forwarded clocks at the pins: the input capture registers sit on the first buffer of their domain's tree, so that the host's 0.5 ns of hold does not race the tree, and the output registers on the same buffer as the forwarded clock's mux, so that out_data launches beside out_clk_fwd"
 
 # Output pads into the board's load
 [[timing.macro_pin]]
@@ -98,7 +102,7 @@ lib = { slow = "build/ingoda_lane/abstract/ingoda_lane_slow.lib", typical = "bui
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "bist"]
-reason = "in test mode every domain reset bypasses its synchronizer and comes straight from rst_n, which the tester drives against core_clk"
+reason = "in test mode every domain reset bypasses its synchronizer and comes straight from rst_n, which the tester changes only while core_clk is stopped"
 
 [[crossing]]
 scheme = "other"
