@@ -416,3 +416,59 @@ are chip-level tester paths, which the chip's own sign-off judges too.
 With the flow's nominal ``6_final.spef`` at both corners
 (``FLAT_SOURCE=flow``) the same paths lead, at -1.038 ns setup and
 -1.313 ns hold.
+
+Top routing layer
+-----------------
+
+Signal routing stays on Metal1 to Metal5, and TopMetal1 and TopMetal2
+carry the grid and the ring. The router keeps to that through
+``MAX_ROUTING_LAYER``, but the routing check of ``signoff`` counts ports
+too, and every signal port of the chip is the TopMetal2 of its bond pad,
+where ``place_bondpad`` puts the pin. A bond pad must be on the top metal
+to be bonded, so that sign-off item stays open for the chip, and
+``make top-layer`` (``mk/top_layer.mk``, ``scripts/top_layer.tcl``)
+checks the rest of the rule instead.
+
+The check reads the routed database of the chip (``LEVEL`` picks another
+level, ``ODB`` another file, and a DEF is read with the LEFs that the
+level's flow config lists). It walks every net that is not a supply, with
+every segment, via and router patch of its wire and every shape of its
+special wires, and a via counts by its upper layer. OpenROAD's Tcl has no
+``dbWireShapeItr``, so the wires are decoded opcode by opcode. Every port
+pin above Metal5 must lie wholly on a bond pad (``bondpad_70x70``) that
+abuts a pad cell whose ``pad`` pin is on the port's net. The check fails
+when:
+
+- a wire shape of a signal or clock net lies on TopMetal1 or TopMetal2,
+  or a via reaches one of them,
+- a port pin above Metal5 is not wholly on a bond pad, or its bond pad
+  serves no pad on the port's net,
+- the database is missing, or has no routed signal or clock net.
+
+Supply ports are not judged, since the grid and the ring use the top
+metals by design. Pins of the pad cells and bond pads are metal drawn in
+the cells, not routing, and are not checked either.
+
+We ran ``make top-layer`` on ``6_final.odb`` of the chip's run C7, and
+the check passes. The lane's ``6_final.odb`` of run L5 passes too
+(``LEVEL=ingoda_lane``), and the chip's ``6_final.def`` gives the same
+figures as its database. The 510,224 wire shapes of the chip agree with a
+count of the segments, vias and patches in the ``NETS`` section of its
+DEF.
+
+=====================================  ==============  ==============
+Item                                   Chip (C7)       Lane (L5)
+=====================================  ==============  ==============
+Signal and clock nets                  27,079          11,352
+Wire shapes                            510,224         161,882
+Signal and clock ports                 50              304
+Port pins on bond pads                 50              0
+Supply ports, not judged               4               2
+Shapes and pins above Metal5           0               0
+=====================================  ==============  ==============
+
+The bad case ``tests/cases/top_layer/chip_bad.tcl`` adds a 70 um segment
+on TopMetal1 to ``bist_done_core``, the net from the core to the
+``bist_done`` pad, and moves the ``bist_done`` port pin 35 um towards the
+pad cell, so that half of it leaves its bond pad. ``make top-layer-bad``
+passes when the check fails on both, with 49 port pins left on bond pads.
