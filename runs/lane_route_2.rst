@@ -49,3 +49,12 @@ has fallen (commit 0ab26fa). ``signoff run signoff/ingoda_lane.toml
 28 checks passed, and frozen, rebuilt, levels, goals, faults and record
 (whose figures it wrote to runs/signoff.csv) had nothing to judge. The
 verdict lines are in runs/signoff_ingoda_lane.txt.
+
+Run L6 rebuilt the lane from commit 83e22bc, after the flow scripts were
+split so that the chip's clock and scan steps live in files of their own.
+The lane's code path was unchanged, and the run at six threads gave the
+same figures as L5: its LEF and its three Liberty views are byte-identical
+to L5's. ``signoff run signoff/ingoda_lane.toml`` on that layout gave
+SIGNOFF PASS again (29 checks passed; frozen, rebuilt, levels, goals and
+faults had nothing to judge), setup +0.101 ns and hold +0.070 ns. The
+verdict lines in runs/signoff_ingoda_lane.txt are from this run.

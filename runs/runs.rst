@@ -170,6 +170,19 @@ standard-cell area without fill.
      - 488,749
      - 72.2%
      - `C6, C7 <chip_cts_1.rst>`_, `C7 <chip_route_1.rst>`_
+   * - L6
+     - 83e22bc
+     - lane
+     - routed
+     - +0.101
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 11,123
+     - 180,879
+     - 76.5%
+     - `L6 <lane_route_2.rst>`_
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).
