@@ -55,7 +55,7 @@ clean-platform:
 scripts_ingoda_lane = scan_replace lane_macro rows lane_pdn lane_supply_pins lane_pins fastroute \
 	scan_stitch global_connect post_cts
 scripts_ingoda_chip = chip_pads scan_replace chip_macros rows chip_pdn chip_fastroute chip_global_place scan_stitch \
-	chip_scan_stitch global_connect post_cts chip_clocks chip_scan_hold lane_diodes
+	chip_scan_stitch global_connect post_cts chip_clocks chip_scan_hold chip_global_route lane_diodes
 level_inputs = rtl/*.sv designs/$(1).json constraints/$(1)/*.sdc flow/$(1)/config.mk \
 	$(patsubst %,flow/scripts/%.tcl,$(scripts_$(1))) /opt/signoff/sdc.tcl $(PLATFORM_STAMP)
 LANE_VIEWS = $(LANE_ABSTRACT)/ingoda_lane.lef $(LANE_ABSTRACT)/ingoda_lane_fast.lib \
