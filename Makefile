@@ -89,12 +89,11 @@ endef
 
 stage_before = $(if $(filter floorplan,$(1)),synth,$(if $(filter place,$(1)),floorplan,$(if $(filter cts,$(1)),place,$(if $(filter route,$(1)),cts,$(if $(filter finish,$(1)),route,)))))
 $(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_lane,$(stage),,$(call stage_before,$(stage)))))
-chip_stage_before = $(if $(filter finish,$(1)),eco,$(call stage_before,$(1)))
-$(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_chip,$(stage),$(if $(filter synth,$(stage)),abstract,),$(call chip_stage_before,$(stage)))))
+$(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_chip,$(stage),$(if $(filter synth,$(stage)),abstract,),$(call stage_before,$(stage)))))
 
-# Post-route repair of the chip on extracted parasitics, between route and
-# finish. It reads 5_3_fillcell.odb and writes 5_route.odb in its place, so
-# it can run again on its own.
+# Post-route repair of the chip on extracted parasitics, as a trial beside
+# the flow: it reads 5_3_fillcell.odb and writes 5_4_eco.odb, which the
+# finish stage does not read (runs/chip_route_2.rst).
 .PHONY: ingoda_chip-eco clean-ingoda_chip-eco
 ingoda_chip-eco: $(PLATFORM_STAMP) ingoda_chip-route
 	scripts/run_stage.sh $(call stamp,ingoda_chip,eco) $(call stamp,ingoda_chip,route) \
