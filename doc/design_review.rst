@@ -62,9 +62,10 @@ First review
      - serious
      - About 1.0 ns lead on every macro clock pin, link-side ports
        included; the rest by hold buffers.
-     - lane sign-off, run L5 (SRAM clock pins 0.97 ns ahead, hold +0.070
-       ns at the fast corner); chip clock tree, run C7, where the link-side
-       ports do not lead (open)
+     - lane sign-off, runs L5 and L6 (SRAM clock pins 0.97 ns ahead, hold
+       +0.070 ns at the fast corner); chip clock tree, run C8, where the
+       core-side FIFO ports lead by about 1.0 ns and the link-side ports do
+       not lead, since no tree net reaches them earlier (open)
    * - R6
      - ``acc + alpha * (src - acc)`` puts a subtract, a 9 x 8 multiply and
        an add in the loop, about 9 to 10 ns.
@@ -124,9 +125,10 @@ First review
      - minor
      - The lane's own tree builds the lead; the chip balances the lane's
        clock pin.
-     - lane sign-off, run L5; ``make flat-timing`` (at the clock-tree
-       stage the lanes were clocked 0.37 to 0.52 ns after the chip's
-       flops, open)
+     - lane sign-off, runs L5 and L6; chip run C8, where each lane's clk
+       pin has a buffer of its own and arrives within 0.07 ns of its
+       target and every setup item of the chip's sign-off passes;
+       ``make flat-timing`` not yet run on C8 (open)
    * - R15
      - Two segments per lane cannot balance eight chains at five lanes.
      - minor

@@ -183,6 +183,19 @@ standard-cell area without fill.
      - 180,879
      - 76.5%
      - `L6 <lane_route_2.rst>`_
+   * - C8
+     - 2fb5ff5
+     - chip
+     - routed
+     - setup passes
+     - 0
+     - -0.061 (fast)
+     - 0
+     - 0 (router); DRC not finished
+     - see record
+     - see record
+     - see record
+     - `C8 <chip_route_2.rst>`_
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

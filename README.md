@@ -9,25 +9,30 @@ engine. It is a full chip in IHP SG13G2 at 117.5 MHz: a 72-pad ring, four
 compositing lanes hardened as one partition (`ingoda_lane`), eight SRAMs,
 SPI control, scan and memory BIST.
 
-![Chip after routing (run C7)](runs/ingoda_chip_final.png)
+![Chip after routing (run C8)](runs/ingoda_chip_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit aac7c90
 (doc/spec.rst, "RTL freeze and outline"). The compositing lane is **signed off**:
-`signoff run signoff/ingoda_lane.toml` gave SIGNOFF PASS on commit 0ab26fa
-with the layout of run L5 (`runs/signoff_ingoda_lane.txt`). The chip has reached GDS with seal ring and fill on the
-outline derived at freeze (run C7, commit e6d6421 with the diode fix of
-5419f7a), and its first sign-off fails with every miss listed in
-`signoff/pending` (`runs/chip_route_1.rst`); its DRC and LVS were still
-running when these figures were written and are not judged here.
-Bench, coverage and mutant figures are from commit 76f7fa5, whose RTL is
-that of aac7c90.
+`signoff run signoff/ingoda_lane.toml` gave SIGNOFF PASS on commit 83e22bc
+with the layout of run L6, whose views are byte-identical to run L5's
+(`runs/signoff_ingoda_lane.txt`). The chip's second pass, run C8 (flow of
+commit 2fb5ff5, `runs/chip_route_2.rst`), reached GDS with seal ring and
+fill, and its sign-off (`signoff run signoff/ingoda_chip.toml --record`,
+started on that GDS) had passed LVS and every check but equiv (a stale
+pending row only), crossings, electrical, slack, clocks, routing and rtl
+(a stale pending row only) when these figures were written; its DRC was
+still running and is not judged here. The misses are in `signoff/pending`,
+written from the run's log before its report was complete. Bench,
+coverage and mutant figures are from commit 76f7fa5, whose RTL is that of
+aac7c90, and the bench, coverage and mutants passed again in run C8's
+sign-off.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | lane +0.101 ns (all modes); chip -1.067 ns (func, 39 endpoints, lane outputs into the formatter) | sign-off, runs L5 and C7 |
-| Hold at slow and fast | 0 | lane +0.070 ns (fast); chip -0.072 ns (fast, 5 endpoints) | sign-off, runs L5 and C7 |
+| Core clock, slow corner | 8.51 ns | lane +0.101 ns (all modes); chip: every setup item passes in every mode and corner (C7 read -1.067 ns) | sign-off, runs L6 and C8 |
+| Hold at slow and fast | 0 | lane +0.070 ns (fast); chip -0.061 ns at the fast corner (bist_done into the BIST result register), all other hold items pass | sign-off, runs L6 and C8 |
 | Cycles per run, 16 objects | 4.0 | 4.000 | bench `workload` |
 | Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
 | Edge latency | 21 cycles | 21 at the pins, an upper bound that holds 3 cycles of output-link wait; 18 in the pipeline (`make latency`) | bench `latency` |
@@ -37,9 +42,9 @@ that of aac7c90.
 | Starting utilization | 56% | 56.02% (floorplan check) and 55.82% (`make utilization`, which counts tie cells as synthesized) | doc/floorplan.rst |
 | Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane) | doc/spec.rst, `scripts/count_cells.py` |
 | Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip passes its 2% | sign-off, runs L5 and C7 |
-| Scan chains within 5% | 5% | 1,092 to 1,097 flops, 0.46% | `make scan-balance` |
-| DRC, LVS, antennas | clean | lane clean; chip antennas clean, routing 0 violations, DRC and LVS not finished | runs L5 and C7 |
-| Gate-level simulation | passes | lane and chip pass from every start | sign-off, runs L5 and C7 |
+| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C8 |
+| DRC, LVS, antennas | clean | lane clean; chip LVS and antennas pass, routing 0 violations, DRC not finished | runs L6 and C8 |
+| Gate-level simulation | passes | lane and chip pass (24 of 24 items) | sign-off, runs L6 and C8 |
 
 ## Closed and open
 
@@ -62,27 +67,31 @@ Closed:
   chip's density fill (`doc/checks.rst`).
 
 Open (see `signoff/pending`, `runs/` and the verification plan):
-- The chip's sign-off (run C7): setup and hold, clock port skew,
-  electrical limits, the scan crossing at the first lane, the lane scan
-  inputs in equivalence and the RTL comparison, and the pad terminals
-  above Metal5. The early and root clocks that the flow gave the strobed
-  outputs and the link registers break the port budgets, and must be
-  replaced. DRC and LVS of the chip have not run to the end.
+- The chip's sign-off (run C8): hold -0.061 ns at the fast corner after
+  the early `bist_done` register; clock-pin slew up to 159 ps at typical on
+  the input capture registers; capacitance 302 to 338 fF against 300 fF on
+  a few placement buffers; the eight `in_data` to lane 0 `scan_in` paths
+  need a crossing entry; the bond pads above Metal5 (a `tool:` row, with
+  `make top-layer` standing in, which passes on C8). DRC of the chip has
+  not run to the end.
+- Own checks on C8 that fail: `make scan-shift` (1,136 mismatches, chain
+  0 wrong from its first patterns; not diagnosed) and `make macro-pins`
+  (`u_out_fifo/u_ram/u_ram_1/A_BIST_CLK is not on the net of A_CLK`: the
+  clock script gave the two pins drivers of their own, where it should
+  drive a macro port's pins from one buffer). Flat timing has not been run
+  on C8.
+- The post-route ECO (`make ingoda_chip-eco`) is a trial beside the flow:
+  on C7 it made the electrical misses worse (`runs/chip_route_2.rst`).
+- The chip's stage stamps are older than its global-route settings, since
+  the last route attempts of C8 ran on the ORFS targets directly, so
+  `make` will run every chip stage again.
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
   lane count"); LANES stays at 4 because three lanes miss the throughput.
 - Four surviving chip mutants without a test (listed in the verification
   plan).
-- The FIFO macros' link-side clock pins do not lead their registers: the
-  output FIFO's read port lags the out_clk registers by about 0.6 ns and
-  the span FIFO's write port is level with the in_clk registers (run C7).
-- In the chip the lanes' clk pins arrive up to 0.84 ns later than they
-  should; flat timing at the clock-tree stage read a snapshot hold miss of
-  -0.40 ns at the fast corner. Flat timing of the routed chip (run C7 with
-  lane L5, sign-off parasitics) fails: setup -1.678 ns from lane 1 to the
-  BIST controller, hold -1.27 ns at SRAM clock pins, lanes 1 and 3
-  clocked 0.84 ns after the chip's flops (`doc/checks.rst`).
-- `in_afull` leaves through one NAND gate after its flop, not straight
-  from the flop as the specification says.
+- The output FIFO's read-port clock pins lag the out_clk registers (2.36
+  ns against a mean of 1.63 ns) and the span FIFO's write-port pins sit at
+  the in_clk mean: no tree net reaches them earlier (run C8).
 
 ## Build and test
 
