@@ -159,6 +159,13 @@ from = ["u_core.u_regs.spi_read_data"]
 reason = "read data, held while the acknowledge is up and loaded into the SPI shift register only after the synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from = ["in_data*"]
+to = ["u_core.u_lane*.scan_in*"]
+modes = ["func"]
+reason = "in_data is the head of the eight scan chains and enters lane 0 at its scan_in pins, where the lane's scan muxes take it only while scan_en is 1; in func scan_en is 0, so no lane flop captures it, and in shift every port and the lanes run on core_clk"
+
+[[crossing]]
 scheme = "static"
 from = ["u_core.u_bist.bist_run_out", "u_core.u_span_fifo.u_ram.u_bist.*", "u_core.u_out_fifo.u_ram.u_bist.*"]
 modes = ["func"]
