@@ -106,15 +106,43 @@ chains of each level flop by flop, from each flop's Q to the SCD pin of the
 next, through buffers and delay cells. In the lane a chain runs from
 ``scan_in[k]`` to ``scan_out[k]``. At the chip it starts at the input pad
 of ``in_data[k]``, crosses each lane from its ``scan_in[k]`` to its
-``scan_out[k]`` with the length that the lane's own run found, passes the
-A1 input of the scan-out mux and ends at the output pad of
-``out_data[k]``. The check fails when:
+``scan_out[k]``, passes the A1 input of the scan-out mux and ends at the
+output pad of ``out_data[k]``. The check fails when:
 
 - a chain is broken, forks, loops, or leaves on another chain's port,
 - a flop is in no chain, or is reached from two chains,
 - a flop's SCE is not driven from ``scan_en`` through buffers,
-- the longest chain is more than 5% longer than the shortest,
+- the longest chain is more than 5% longer than the shortest, counted in
+  flops,
 - a segment ends on the first stage of a synchronizer.
+
+Every chain gets two counts, its length in flops and the number of shift
+cycles that a bit takes from the scan input to the scan output. These
+differ when a falling-edge flop sits right behind a rising-edge one. The
+falling-edge flop takes its predecessor's new bit half a period after the
+rising edge, so the pair passes a bit on in one cycle, as a lockup latch
+would. Such a flop counts as a flop but adds no cycle. A falling-edge flop
+at the head of a chain or behind another falling-edge flop takes a cycle
+of its own as usual. The 5% balance is held on the flop counts, which are
+the chain lengths that the scan target names. The cycle count of a chain
+is lower by one for each falling-edge flop behind a rising-edge one.
+
+The clock edge of every register comes from OpenSTA. The check puts a clock
+on ``core_clk`` (``clk`` in the lane), sets ``test_mode`` and ``scan_en``
+to 1 as in ``shift`` mode, and takes the registers that
+``all_registers -fall_clock`` lists, which are those behind an odd number
+of inverters in the clock tree. On C8 there is one,
+``u_core/u_spi/spi_miso``, a ``sg13g2_sdfrbpq_1`` whose clock comes from
+the ``spi_domain_clk`` tree through ``sg13g2_inv_1``
+``u_core/u_spi/_369__11249``. The lane has none.
+
+A lane is not traced again at the chip. Each lane segment takes the length,
+the cycles, and the clock edges of the first and last flop that the lane's
+own run found for chain k in its netlist, read from
+``build/checks/scan_balance/ingoda_lane.chains``. The same figures serve all
+four lane instances. A lane segment whose first flop is on the falling
+edge takes one cycle less when a rising-edge flop comes before it, and its
+last flop's edge is the one that the next flop of the chain sees.
 
 A segment is the part of a chain inside one level between two boundaries,
 so a chip-level segment ends where it enters a lane or the scan-out mux.
@@ -126,27 +154,47 @@ load slows its recovery from metastability. The first stages are the
 from the module names of the level's synthesized netlist. It fails if any
 of them is not found in the netlist under check.
 
-The lengths of each chain and segment are printed, and the chip's run
-writes them to ``build/checks/scan_balance/ingoda_chip.chains`` for the
-scan shift simulation.
+Each level's run writes ``build/checks/scan_balance/LEVEL.chains``. Its
+comment lines name the netlist, the counting rule, the lane file that the
+chip read, and every falling-edge flop that took no cycle. Each chain then
+has a line such as::
 
-=====================================  ==============  ==============
-Segment                                Chains 0 to 6   Chain 7
-=====================================  ==============  ==============
-Top segment                            452 or 453      453
-Each of the four lanes                 160             161
-Whole chain                            1,092 or 1,093  1,097
-=====================================  ==============  ==============
+   chain 0 length 1093 cycles 1092 first rise last rise: u_core/u_lane[0] 160, u_core/u_lane[1] 160, u_core/u_lane[2] 160, u_core/u_lane[3] 160, top 453 in 452 cycles
 
-These are the figures of the routed lane and the placed chip, where the
-longest chain is 0.46% longer than the shortest.
+The chip reads the lane's lines, and the scan shift simulation reads the
+chip's.
+
+The figures below are from the routed chip of run C8 with the routed lane
+of run L6. The longest chain is 0.55% longer than the shortest.
+
+=====================================  ==============  ==============  ==============
+Segment                                Chains 1 to 6   Chain 0         Chain 7
+=====================================  ==============  ==============  ==============
+Top segment, flops                     452 or 453      453             454
+Top segment, cycles                    452 or 453      452             454
+Each of the four lanes                 160             160             161
+Whole chain, flops                     1,092 or 1,093  1,093           1,098
+Whole chain, cycles                    1,092 or 1,093  1,092           1,098
+=====================================  ==============  ==============  ==============
 
 There are two bad cases. ``tests/cases/scan_balance/lane_bad.tcl`` edits
 the stitched lane: chain 2 is cut after its tenth flop, chain 5 bypasses 20
 flops, one flop of chain 6 takes its scan input from chain 3, and one flop
 of chain 0 has its SCE on a tie cell. ``tests/cases/scan_balance/chip_bad.tcl``
-moves a synchronizer's first stage to the end of chain 0's top segment,
-right ahead of the first lane.
+moves a synchronizer's first stage out of its chain and puts it at the
+head of chain 0, right ahead of the first lane, where it forms a top
+segment of its own.
+
+The make variables ``SCAN_RESULTS_ingoda_chip``,
+``SCAN_RESULTS_ingoda_lane`` and ``SCAN_LANE_ABSTRACT`` point both scan
+checks at a saved copy of a run, which must hold the stage's netlist and
+``1_2_yosys.v``. The C8 figures on this page come from a copy saved under
+``build/checks/scan_debug/c8``::
+
+   make scan-balance scan-balance-bad scan-shift scan-shift-bad \
+     SCAN_RESULTS_ingoda_chip=build/checks/scan_debug/c8/chip \
+     SCAN_RESULTS_ingoda_lane=build/checks/scan_debug/c8/lane \
+     SCAN_LANE_ABSTRACT=build/checks/scan_debug/c8/abstract
 
 Scan shift simulation
 ---------------------
@@ -161,13 +209,13 @@ cells, pads and SRAMs (``FUNCTIONAL``). The testbench
 sequence from a 16-bit LFSR for each chain, each for the longest chain
 plus 32 cycles, followed by enough zeros to flush the last one. At every
 cycle it compares ``out_data[k]`` with the bit driven into chain k exactly
-as many cycles earlier as the chain has flops, using the lengths from the
-balance check. Any mismatch or unknown output fails the run.
+as many cycles earlier as the chain's shift cycles in the chip's chains
+file. Any mismatch or unknown output fails the run.
 
 Outputs are read a quarter period after the rising edge and inputs change
 a quarter period before it, as a tester would strobe and drive them. A
 falling-edge flop at the head or the tail of a chain then still holds a
-bit of its own.
+bit of its own, which is why the balance check counts a cycle for it.
 
 The kit's flop models switch in zero time, so a flop behind a deeper clock
 tree would take the new value of the flop before it. The script therefore
@@ -175,18 +223,36 @@ simulates a copy of the cell models in which every flop output has a delay
 of 100 ps. A stage that the flow keeps only as a database (``3_place``) is
 written out as Verilog first. The run takes about five minutes.
 
-On both levels after the clock tree (``4_cts``), as on the routed lane with
-the placed chip, chains 0 and 2 to 7 pass and chain 1 comes out one cycle
-short (1,122 mismatches). It holds the SPI output
-register ``u_core/u_spi/spi_miso``, a falling-edge flop, as its 124th flop,
-behind a rising-edge one, so it takes that flop's bit in the same cycle.
-With the flop moved to the head of chain 1 all eight chains pass.
+The chip's scan stitching puts the falling-edge flop at the head of top
+segment 0, and since the top segments follow the last lane, it sits in the
+middle of chain 0, right behind the last flop of ``u_core/u_lane[3]``'s
+chain 0 (``lane_scan_out[24]``). While the bench was given the flop counts,
+chain 0 of C8 came out one cycle short and failed. With the shift cycles
+every chain passes.
+
+=============================  ====================  ====================
+Run C8, bench given            Flop counts           Shift cycles
+=============================  ====================  ====================
+Chain 0 delay (cycles)         1,093                 1,092
+Chain 0 mismatches             1,136                 0
+Chains 1 to 7 mismatches       0                     0
+Result                         ``SCAN SHIFT FAIL``   ``SCAN SHIFT PASS``
+=============================  ====================  ====================
+
+The first mismatch of the failing run was at edge 2222, where chain 0
+showed 1 while the bit driven for it was 0 from pattern 0. That 1 was the
+first bit of pattern 1, driven one cycle later.
 
 The bad case runs the same netlists with chain 5 forced to 0 at the input
 of ``u_core/u_lane[1]`` (``tests/cases/scan_shift/chain5_stuck.sv``), and
-with lengths that make chain 3 one flop longer and chain 6 one shorter
-than traced (``tests/cases/scan_shift/lengths_bad.awk``). The run must
-report mismatches on chains 3, 5 and 6.
+with cycle counts changed by ``tests/cases/scan_shift/lengths_bad.awk``:
+chain 3 one cycle longer and chain 6 one shorter than traced, and chain 0
+given one cycle for each of its flops, as if its falling-edge flop took a
+cycle of its own. The run must report mismatches on chains 0, 3, 5 and 6.
+The script stops with an error if chain 0 has no falling-edge flop behind
+a rising-edge one, since the case then no longer tests the rule. On C8
+chain 0 fails there exactly as it did before the fix, with 1,136
+mismatches from edge 2222.
 
 Supply current
 --------------

@@ -48,47 +48,55 @@ macro-pins-bad:
 
 # Scan chain balance
 # The chip's run reads the lane's chain lengths, so the lane goes first.
+# SCAN_RESULTS_ingoda_chip, SCAN_RESULTS_ingoda_lane and SCAN_LANE_ABSTRACT
+# point both scan checks at a saved copy of a run.
 SCAN_DIR := $(CHECKS_DIR)/scan_balance
 BAD_SCAN_LANE := tests/cases/scan_balance/lane_bad
 BAD_SCAN_CHIP := tests/cases/scan_balance/chip_bad
+SCAN_LANE_ABSTRACT ?= $(BUILD)/ingoda_lane/abstract
+scan_results = $(or $(SCAN_RESULTS_$(1)),$(call results,$(1)))
+scan_netlist = $(firstword $(wildcard $(call scan_results,$(1))/$(CHECK_STAGE).v $(call scan_results,$(1))/$(CHECK_STAGE).odb) \
+	$(call scan_results,$(1))/$(CHECK_STAGE).v)
+scan_views = LEVEL=$(1) NETLIST=$(call scan_netlist,$(1)) SYNTH_NETLIST=$(call scan_results,$(1))/1_2_yosys.v \
+	LANE_ABSTRACT=$(SCAN_LANE_ABSTRACT)
+
 scan-balance: scan-balance-ingoda_chip
 
 scan-balance-ingoda_chip: scan-balance-ingoda_lane
 
 scan-balance-%:
-	LEVEL=$* NETLIST=$(call check_netlist,$*) SYNTH_NETLIST=$(call synth_netlist,$*) OUT=$(SCAN_DIR) \
-	  $(openroad_check) scripts/scan_balance.tcl
+	$(call scan_views,$*) OUT=$(SCAN_DIR) $(openroad_check) scripts/scan_balance.tcl
 
 scan-balance-bad: scan-balance-bad-lane scan-balance-bad-chip
 
 scan-balance-bad-lane:
 	mkdir -p $(CHECKS_DIR)
-	LEVEL=ingoda_lane NETLIST=$(call check_netlist,ingoda_lane) SYNTH_NETLIST=$(call synth_netlist,ingoda_lane) \
-	  OUT=$(CHECKS_DIR)/scan_balance_bad EDIT=$(BAD_SCAN_LANE).tcl \
+	$(call scan_views,ingoda_lane) OUT=$(CHECKS_DIR)/scan_balance_bad EDIT=$(BAD_SCAN_LANE).tcl \
 	  $(openroad_check) scripts/scan_balance.tcl > $(CHECKS_DIR)/scan_balance_bad_lane.log 2>&1; \
 	  $(call expect_failures,$(CHECKS_DIR)/scan_balance_bad_lane.log,$(BAD_SCAN_LANE).expected)
 	@echo "scan_balance fails on $(BAD_SCAN_LANE) as expected"
 
 scan-balance-bad-chip: scan-balance-ingoda_lane
 	mkdir -p $(CHECKS_DIR)
-	LEVEL=ingoda_chip NETLIST=$(call check_netlist,ingoda_chip) SYNTH_NETLIST=$(call synth_netlist,ingoda_chip) \
-	  OUT=$(CHECKS_DIR)/scan_balance_bad LANE_CHAINS=$(SCAN_DIR)/ingoda_lane.chains EDIT=$(BAD_SCAN_CHIP).tcl \
-	  $(openroad_check) scripts/scan_balance.tcl > $(CHECKS_DIR)/scan_balance_bad_chip.log 2>&1; \
+	$(call scan_views,ingoda_chip) OUT=$(CHECKS_DIR)/scan_balance_bad LANE_CHAINS=$(SCAN_DIR)/ingoda_lane.chains \
+	  EDIT=$(BAD_SCAN_CHIP).tcl $(openroad_check) scripts/scan_balance.tcl > $(CHECKS_DIR)/scan_balance_bad_chip.log 2>&1; \
 	  $(call expect_failures,$(CHECKS_DIR)/scan_balance_bad_chip.log,$(BAD_SCAN_CHIP).expected)
 	@echo "scan_balance fails on $(BAD_SCAN_CHIP) as expected"
 
 # Scan shift simulation
-# The bench takes each chain's length from the balance check. It runs for
-# about five minutes.
+# The bench takes each chain's shift cycles from the balance check. It runs
+# for about five minutes.
 BAD_SCAN_SHIFT := tests/cases/scan_shift
+scan_shift_views = CHIP_NETLIST=$(call scan_results,ingoda_chip)/$(CHECK_STAGE).v \
+	LANE_NETLIST=$(call scan_results,ingoda_lane)/$(CHECK_STAGE).v
+
 scan-shift: scan-balance
-	CHECK_STAGE=$(CHECK_STAGE) OUT=$(CHECKS_DIR)/scan_shift CHAINS=$(SCAN_DIR)/ingoda_chip.chains \
-	  scripts/scan_shift.sh
+	$(scan_shift_views) OUT=$(CHECKS_DIR)/scan_shift CHAINS=$(SCAN_DIR)/ingoda_chip.chains scripts/scan_shift.sh
 
 scan-shift-bad: scan-balance
 	mkdir -p $(CHECKS_DIR)/scan_shift_bad
 	awk -f $(BAD_SCAN_SHIFT)/lengths_bad.awk $(SCAN_DIR)/ingoda_chip.chains > $(CHECKS_DIR)/scan_shift_bad/chains
-	CHECK_STAGE=$(CHECK_STAGE) OUT=$(CHECKS_DIR)/scan_shift_bad CHAINS=$(CHECKS_DIR)/scan_shift_bad/chains \
+	$(scan_shift_views) OUT=$(CHECKS_DIR)/scan_shift_bad CHAINS=$(CHECKS_DIR)/scan_shift_bad/chains \
 	  FAULT=$(BAD_SCAN_SHIFT)/chain5_stuck.sv scripts/scan_shift.sh > $(CHECKS_DIR)/scan_shift_bad.log 2>&1; \
 	  $(call expect_failures,$(CHECKS_DIR)/scan_shift_bad.log,$(BAD_SCAN_SHIFT)/bad.expected)
 	@echo "scan_shift fails on $(BAD_SCAN_SHIFT) as expected"

@@ -1,4 +1,4 @@
-# Scan chains of one level, traced flop by flop (LEVEL, NETLIST, SYNTH_NETLIST, OUT; LANE_CHAINS, EDIT optional)
+# Scan chains of one level, traced flop by flop (LEVEL, NETLIST, SYNTH_NETLIST, OUT; LANE_CHAINS, LANE_ABSTRACT, EDIT optional)
 
 set level $::env(LEVEL)
 set netlist $::env(NETLIST)
@@ -8,7 +8,7 @@ set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt
 set root [file normalize [file dirname [info script]]/..]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-set lane_abstract $root/build/ingoda_lane/abstract
+set lane_abstract [expr { [info exists ::env(LANE_ABSTRACT)] ? $::env(LANE_ABSTRACT) : "$root/build/ingoda_lane/abstract" }]
 set chains 8
 set balance_limit 0.05
 
@@ -205,8 +205,8 @@ if { $level == "ingoda_chip" } {
   }
   set channel [open $lane_file]
   while { [gets $channel line] >= 0 } {
-    if { [regexp {^chain (\d+) length (\d+)} $line -> k length] } {
-      dict set lane_segments $k $length
+    if { [regexp {^chain (\d+) length (\d+) cycles (\d+) first (\w+) last (\w+):} $line -> k length cycles first last] } {
+      dict set lane_segments $k [list $length $cycles $first $last]
     }
   }
   close $channel
@@ -214,6 +214,23 @@ if { $level == "ingoda_chip" } {
 
 if { [info exists ::env(EDIT)] } {
   source $::env(EDIT)
+}
+
+# Falling-edge registers in shift mode
+set scan_clock [expr { $level == "ingoda_lane" ? "clk" : "core_clk" }]
+if { [llength [get_ports -quiet $scan_clock]] == 0 } {
+  puts "FAIL no clock port $scan_clock in $netlist"
+  exit 1
+}
+create_clock -name scan -period 40 [get_ports $scan_clock]
+foreach port {test_mode scan_en} {
+  if { [llength [get_ports -quiet $port]] > 0 } {
+    set_case_analysis 1 [get_ports $port]
+  }
+}
+set falling [dict create]
+foreach cell [all_registers -fall_clock scan -cells] {
+  dict set falling [[sta::sta_to_db_inst $cell] getId] 1
 }
 
 # Every register of the level, and the synchronizers' first stages
@@ -243,7 +260,9 @@ set owner [dict create]
 # Trace
 set enable [enable_net]
 set lengths {}
+set shift_cycles {}
 set report {}
+set notes {}
 for { set k 0 } { $k < $chains } { incr k } {
   set net [start_net $k]
   if { $net == "NULL" } {
@@ -252,8 +271,12 @@ for { set k 0 } { $k < $chains } { incr k } {
   }
   set segments {}
   set segment_length 0
+  set segment_cycles 0
   set last_flop ""
+  set first_edge none
+  set last_edge none
   set total 0
+  set cycles 0
   set ended 0
   while { !$ended } {
     set next [successors $net $k]
@@ -288,6 +311,19 @@ for { set k 0 } { $k < $chains } { incr k } {
         if { $sce != $enable } {
           fail "[name_of $item] in chain $k has its SCE off the scan enable"
         }
+        # A falling-edge flop right behind a rising-edge one takes that
+        # flop's bit in the same cycle, so it adds a flop but no shift cycle.
+        set edge [expr { [dict exists $falling [$item getId]] ? "fall" : "rise" }]
+        if { $edge == "fall" && $last_edge == "rise" } {
+          lappend notes "chain $k: [name_of $item] is on the falling edge behind a rising-edge flop, no cycle of its own"
+        } else {
+          incr segment_cycles
+          incr cycles
+        }
+        if { $first_edge == "none" } {
+          set first_edge $edge
+        }
+        set last_edge $edge
         set last_flop $item
         incr segment_length
         incr total
@@ -298,22 +334,34 @@ for { set k 0 } { $k < $chains } { incr k } {
           fail "chain $k enters [name_of $item] on scan_in\[$index\]"
         }
         if { $segment_length > 0 } {
-          lappend segments [list top $segment_length $last_flop]
+          lappend segments [list top $segment_length $segment_cycles $last_flop]
         }
         if { ![dict exists $lane_segments $k] } {
-          fail "the lane's run has no chain $k"
+          fail "the lane's run has no chain $k with its cycles and edges"
           break
         }
-        set length [dict get $lane_segments $k]
-        lappend segments [list [name_of $item] $length ""]
+        lassign [dict get $lane_segments $k] length lane_cycles lane_first lane_last
+        if { $lane_first == "fall" && $last_edge == "rise" } {
+          lappend notes "chain $k: [name_of $item] starts on a falling-edge flop behind a rising-edge flop, one cycle less"
+          incr lane_cycles -1
+        }
+        if { $first_edge == "none" } {
+          set first_edge $lane_first
+        }
+        if { $lane_last != "none" } {
+          set last_edge $lane_last
+        }
+        lappend segments [list [name_of $item] $length $lane_cycles ""]
         incr total $length
+        incr cycles $lane_cycles
         set segment_length 0
+        set segment_cycles 0
         set last_flop ""
         set net [[$item findITerm "scan_out\[$k\]"] getNet]
       }
       end {
         if { $segment_length > 0 } {
-          lappend segments [list [expr { $level == "ingoda_lane" ? "lane" : "top" }] $segment_length $last_flop]
+          lappend segments [list [expr { $level == "ingoda_lane" ? "lane" : "top" }] $segment_length $segment_cycles $last_flop]
         }
         set ended 1
       }
@@ -326,7 +374,7 @@ for { set k 0 } { $k < $chains } { incr k } {
 
   # A segment must not end on a synchronizer's first stage
   foreach segment $segments {
-    set flop [lindex $segment 2]
+    set flop [lindex $segment 3]
     if { $flop != "" && [dict exists $first_stages [$flop getId]] } {
       fail "a segment of chain $k ends on [name_of $flop], the first stage of a synchronizer"
     }
@@ -336,8 +384,17 @@ for { set k 0 } { $k < $chains } { incr k } {
     continue
   }
   lappend lengths $total
-  set parts [lmap segment $segments { string cat [lindex $segment 0] " " [lindex $segment 1] }]
-  lappend report "chain $k length $total: [join $parts {, }]"
+  lappend shift_cycles $cycles
+  set parts {}
+  foreach segment $segments {
+    lassign $segment name length segment_cycles
+    if { $segment_cycles == $length } {
+      lappend parts "$name $length"
+    } else {
+      lappend parts "$name $length in $segment_cycles cycles"
+    }
+  }
+  lappend report "chain $k length $total cycles $cycles first $first_edge last $last_edge: [join $parts {, }]"
 }
 
 # Registers in no chain
@@ -351,15 +408,17 @@ if { [llength $orphans] > 0 } {
   fail "[llength $orphans] registers in no chain, first [join [lrange $orphans 0 4] {, }]"
 }
 
-# Balance of the complete chains
-foreach line $report {
+# Balance of the complete chains, on their flop counts
+foreach line [concat $report $notes] {
   puts $line
 }
-puts "$level: [llength $registers] registers, [dict size $first_stages] synchronizer first stages,\
-  [llength $lengths] complete chains"
+puts "$level: [llength $registers] registers, [dict size $falling] on the falling edge,\
+  [dict size $first_stages] synchronizer first stages, [llength $lengths] complete chains"
 if { [llength $lengths] > 0 } {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
+  puts "$level: $shortest to $longest flops a chain, shifted in [tcl::mathfunc::min {*}$shift_cycles]\
+    to [tcl::mathfunc::max {*}$shift_cycles] cycles"
   if { $longest > (1.0 + $balance_limit) * $shortest } {
     fail [format "longest chain %d exceeds the shortest %d by more than %.0f%%" $longest $shortest \
       [expr { 100 * $balance_limit }]]
@@ -372,6 +431,18 @@ if { $failures > 0 } {
 }
 file mkdir $out_dir
 set channel [open $out_dir/$level.chains w]
+puts $channel "# $level scan chains traced in $netlist"
+puts $channel "# length counts the flops of a chain and cycles its shift cycles, one a"
+puts $channel "# flop except for a falling-edge flop right behind a rising-edge one."
+puts $channel "# first and last give the clock edge of the chain's first and last flop."
+if { $level == "ingoda_chip" } {
+  puts $channel "# Each lane segment takes the length, cycles and edges that the lane's run"
+  puts $channel "# traced in the lane's own netlist, read from $lane_file."
+  puts $channel "# It takes one cycle less when it starts on the falling edge behind a rising-edge flop."
+}
+foreach note $notes {
+  puts $channel "# $note"
+}
 puts $channel [join $report "\n"]
 close $channel
 puts "scan_balance $level: pass"

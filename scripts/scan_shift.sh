@@ -42,11 +42,11 @@ if ! grep -q 'buf #0.1 (Q, ' "$out/sg13g2_stdcell.v"; then
   exit 1
 fi
 
-# Chain lengths from the balance check
-lengths=()
-while read -r word k length_word length rest; do
-  if [[ $word == chain && $length_word == length ]]; then
-    lengths+=("+length$k=${length%:}")
+# Flops and shift cycles from the balance check
+counts=()
+while read -r word k length_word length cycles_word cycles rest; do
+  if [[ $word == chain && $length_word == length && $cycles_word == cycles ]]; then
+    counts+=("+flops$k=$length" "+cycles$k=$cycles")
   fi
 done < "$chains"
 
@@ -64,5 +64,5 @@ iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb ${FAULT:+-s scan_shift_fault} -o "
   tests/scan/scan_shift_tb.sv \
   ${FAULT:-} > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; echo "SCAN SHIFT FAIL: compile"; exit 1; }
 
-vvp -n "$out/scan_shift.vvp" "${lengths[@]}" | tee "$out/scan_shift.log"
+vvp -n "$out/scan_shift.vvp" "${counts[@]}" | tee "$out/scan_shift.log"
 grep -q "^SCAN SHIFT PASS" "$out/scan_shift.log"

@@ -55,7 +55,8 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) core_clk = ~core_clk;
 
-  int length [CHAINS];
+  int flops [CHAINS];
+  int shift_cycles [CHAINS];
   int longest;
   int cycles;
   logic [CHAINS-1:0] driven [MAX_CYCLES];
@@ -89,13 +90,18 @@ module scan_shift_tb;
   initial begin
     longest = 0;
     for (int k = 0; k < CHAINS; k++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", k), value)) begin
-        $display("SCAN SHIFT FAIL: no +length%0d", k);
+      if (!$value$plusargs($sformatf("flops%0d=%%d", k), value)) begin
+        $display("SCAN SHIFT FAIL: no +flops%0d", k);
         $finish;
       end
-      length[k] = value;
-      if (length[k] > longest) begin
-        longest = length[k];
+      flops[k] = value;
+      if (!$value$plusargs($sformatf("cycles%0d=%%d", k), value)) begin
+        $display("SCAN SHIFT FAIL: no +cycles%0d", k);
+        $finish;
+      end
+      shift_cycles[k] = value;
+      if (shift_cycles[k] > longest) begin
+        longest = shift_cycles[k];
       end
       lfsr[k] = 16'hACE1 + 16'(k) * 16'h1F3;
       checked[k] = 0;
@@ -103,7 +109,7 @@ module scan_shift_tb;
     end
     cycles = PATTERNS * (longest + MARGIN) + longest;
     if (cycles >= MAX_CYCLES) begin
-      $display("SCAN SHIFT FAIL: chains of %0d flops need more than %0d cycles", longest, MAX_CYCLES);
+      $display("SCAN SHIFT FAIL: chains of %0d cycles need more than %0d cycles", longest, MAX_CYCLES);
       $finish;
     end
 
@@ -115,22 +121,23 @@ module scan_shift_tb;
     // Outputs are read a quarter period after a rising edge and inputs
     // change a quarter period before the next one, so a falling-edge flop
     // at the head or the tail of a chain still holds a bit of its own. One
-    // behind a rising-edge flop inside a chain takes that flop's bit in the
-    // same cycle, and the chain comes out one cycle short. After edge e the
-    // last flop of a chain of n flops holds the bit driven for edge e - n + 1.
+    // right behind a rising-edge flop takes that flop's bit in the same
+    // cycle, and the balance check leaves it out of the chain's shift
+    // cycles. After edge e the last flop of a chain that shifts in n cycles
+    // holds the bit driven for edge e - n + 1.
     @(posedge core_clk);
     for (int e = 0; e <= cycles; e++) begin
       #(PERIOD / 4);
       if (e > 0) begin
         for (int k = 0; k < CHAINS; k++) begin
-          if (e - length[k] + 1 >= 1) begin
-            expected = driven[e - length[k] + 1][k];
+          if (e - shift_cycles[k] + 1 >= 1) begin
+            expected = driven[e - shift_cycles[k] + 1][k];
             seen = out_data[k];
             checked[k]++;
             if (seen !== expected) begin
               if (errors[k] < 5) begin
                 $display("chain %0d: edge %0d out_data[%0d] = %b, expected %b from pattern %0d",
-                         k, e, k, seen, expected, pattern_of[e - length[k] + 1]);
+                         k, e, k, seen, expected, pattern_of[e - shift_cycles[k] + 1]);
               end
               errors[k]++;
             end
@@ -148,7 +155,8 @@ module scan_shift_tb;
 
     total_errors = 0;
     for (int k = 0; k < CHAINS; k++) begin
-      $display("chain %0d: %0d flops, %0d bits checked, %0d mismatches", k, length[k], checked[k], errors[k]);
+      $display("chain %0d: %0d flops in %0d cycles, %0d bits checked, %0d mismatches",
+               k, flops[k], shift_cycles[k], checked[k], errors[k]);
       total_errors += errors[k];
     end
     if (total_errors == 0) begin
