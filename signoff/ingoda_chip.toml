@@ -69,8 +69,8 @@ output_ns = [0.0, 0.0]
 
 # Registers clocked apart for pin timing
 [[timing.offset]]
-name = ["u_core/u_bist/bist_done$*", "u_core/u_bist/bist_fail$*", "u_core/u_regs/irq$*", "u_core/u_span_fifo/in_afull$*"]
-reason = "the tester, or the host for irq and in_afull, strobes these outputs at the next edge, and their pads spend most of the period in the board's 10 pF, so their registers take their clock 2 ns ahead of the mean, near the root of their tree"
+name = ["u_core/u_bist/bist_done$*", "u_core/u_bist/bist_fail$*", "u_core/u_regs/irq$*", "u_core/u_span_fifo/in_afull$*", "u_core/u_spi/spi_miso$*"]
+reason = "the tester, or the host for irq and in_afull, strobes these outputs at the next edge, and their pads spend most of the period in the board's 10 pF, so their registers take their clock 2 ns ahead of the mean, near the root of their tree; the spi_miso register, strobed at the next falling edge in the test modes, sits at its pad and takes its clock from the output of its domain's clock mux"
 
 [[timing.offset]]
 name = ["u_core/u_in_link/word[*", "u_core/u_in_link/word_valid$*", "u_core/u_out_link/out_data[*", "u_core/u_out_link/out_valid$*"]
