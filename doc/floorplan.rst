@@ -259,9 +259,47 @@ Clocks as built
 ``core_clk`` enters at the middle of the south side, below the spine,
 which carries it up to the lanes, the FIFO core ports and the bus band.
 The link clocks enter beside their data pads and stay in the channels of
-their sandwiches. Up to placement no tree is built. The tree settings are
-clusters of at most 8 sinks (the library's fanout limit) and a buffer
-every 100 um.
+their sandwiches. The tree builder makes clusters of at most 8 sinks (the
+library's fanout limit) with a buffer every 100 um. Once the tree stands,
+``flow/scripts/chip_clocks.tcl`` reworks it in this order, and timing is
+repaired only afterwards:
+
+- Every macro clock port gets a buffer of its own beside it, fed from the
+  tree net whose arrival brings the port to its target at the slow corner:
+  1.0 ns ahead of the mean of the registers on its clock for a FIFO port,
+  and the lane's own insertion delay for a lane's ``clk`` pin. An SRAM
+  port's ``CLK`` and ``BIST_CLK`` pins share that buffer, because the
+  macro's test mux must see one clock on both. A far feed runs through a
+  chain of buffers, one every 400 um.
+- The registers that drive ``bist_done``, ``bist_fail``, ``irq`` and
+  ``in_afull`` take their clock 2.0 ns ahead of the mean, since the tester
+  and the host strobe these pins at the next edge and the pad's 10 pF
+  load takes most of the period.
+- The input capture registers and the output registers of each link hang
+  at the root of their domain, right behind its test clock mux, where the
+  forwarded clock also leaves. The capture registers sit along the die's
+  edge beside their pads, so they are grouped, at most 8 within 250 um, and
+  each group gets a buffer at its centre. Split in three by count alone,
+  the same registers saw a 159 ps clock edge at typical in run C8.
+- Any clock net with more than 8 loads, or a leaf net spread over more than
+  250 um, is split among new buffers.
+- The ``spi_miso`` register leaves on the falling edge, and in the test
+  modes the tester strobes the pin on the next one. The pad alone takes
+  4.5 ns into 10 pF at the slow corner, so the register, the buffers
+  between it and its pad and the inverter on its clock sit at the core's
+  edge beside the pad, and the inverter takes its clock from a chain of
+  buffers off the SPI clock mux, ahead of the SPI tree.
+- In the test modes ``core_clk`` also clocks the SPI registers, through
+  their domain's clock mux and a shallow tree, 0.8 ns ahead of the core's
+  mean at the slow corner in run C8. Delay cells between that mux and the
+  SPI tree bring them to the core's mean. In function the SPI timing counts
+  from its own registers' mean, so the delay costs nothing there.
+
+After the repair, ``flow/scripts/chip_scan_hold.tcl`` puts a delay cell in
+front of any scan input still within 0.1 ns of a hold miss and in front of
+any pin, data or scan, that an early register reaches within 0.15 ns.
+Those paths start almost a nanosecond before their registers' clock, and
+routing took another 0.06 ns from one of them in run C8.
 
 Seal ring and fill
 ------------------
