@@ -355,6 +355,16 @@ gaps. The pad ring and the bond pads cover more than a quarter of the die at
 at 52% to stay under the global 60%. The pads hold far less Metal1 and
 Metal2, so those two need the dense first pass (84%) to reach 35%.
 
+Note that KLayout's fill tool cuts a free polygon at every neck narrower than
+one fill shape and then picks a grid for each part on its own. Two parts that
+face each other across such a neck can get shapes closer than the gap, down
+to 0.015 um in run C9, which the PDK's extra rules flag as MnFil.b (0.42 um
+between fill shapes). After every pass we drop one shape of each pair that is
+closer than the pass's gap, and the next pass keeps its gap from the shapes
+that stay. On run C9 this took out 149 pairs (49 on Metal2, 86 on Metal3, 12
+on Metal4 and 2 on Metal5) and moved no density figure by more than 0.02
+points.
+
 Activ and GatPoly fill come as one tile on a 5 um grid: a 3.4 um Activ
 square under a 4.0 x 3.8 um GatPoly square, which overlaps it by at least
 0.2 um (GFil.j asks 0.18 um). The PDK's own filler also lays GatPoly fill
@@ -397,37 +407,84 @@ report fails with every line of ``density_bad.expected``.
 Result
 ~~~~~~
 
-On the routed chip the whole step took 4 minutes on four processes, 76 to
-88 s of it for the ring and the fill and the rest for the report, while other
-jobs shared the machine. It adds 1.36 million fill shapes. Every layer below TopMetal1 starts under its minimum, and every
-layer ends inside its limits:
+On run C9 the ring and the fill took 95 s on three processes and the report
+another 200 s, while other jobs shared the machine. The step adds 1.34
+million fill shapes. Every layer below TopMetal1 starts under its minimum,
+and every layer ends inside its limits:
 
 ==========  ============  ============  =====================
 Layer       Before (%)    After (%)     After, windows (%)
 ==========  ============  ============  =====================
-Activ       30.27         36.65         29.67 to 42.23
-GatPoly     10.03         17.62
-Metal1      28.12         49.31         44.59 to 53.49
-Metal2      17.03         39.69         30.30 to 54.13
-Metal3      34.03         49.91         32.29 to 56.19
-Metal4      32.80         52.52         37.61 to 56.96
-Metal5      31.59         55.24         40.66 to 59.72
+Activ       30.26         36.71         29.53 to 42.28
+GatPoly     10.05         17.73
+Metal1      28.12         49.35         44.59 to 53.48
+Metal2      17.27         39.85         29.95 to 54.13
+Metal3      34.14         50.14         32.87 to 56.13
+Metal4      32.38         52.93         37.80 to 57.27
+Metal5      30.95         55.81         43.30 to 60.03
 TopMetal1   29.85         50.01
 TopMetal2   26.10         45.79
 ==========  ============  ============  =====================
 
-The PDK's own density deck (``rule_decks/density.drc``, 11 minutes on four
-threads) gives the same global figures and no marker. Its main deck with only
-the fill, seal ring and grid tables (``-rd no_feol=true -rd no_beol=true`` and
-``tables`` set to ``activfiller gatpolyfiller metalnfiller topmetal1filler
-topmetal2filler sealring offgrid``, 31 minutes) finds no marker on the fill or
-the ring. Its 32 off-grid markers lie on Metal1 pins inside the PDK's own
-clamp and SRAM cells. The other fill rules (widths and the space between fill
-shapes, GFil.j) hold by the sizes above, and neither deck checks them.
+On an earlier run the PDK's own density deck (``rule_decks/density.drc``, 11
+minutes on four threads) gave the same global figures and no marker. Its main
+deck with only the fill, seal ring and grid tables (``-rd no_feol=true -rd
+no_beol=true`` and ``tables`` set to ``activfiller gatpolyfiller metalnfiller
+topmetal1filler topmetal2filler sealring offgrid``, 31 minutes) found no
+marker on the fill or the ring. Its 32 off-grid markers lay on Metal1 pins
+inside the PDK's own clamp and SRAM cells. The widths of the fill shapes and
+GFil.j hold by the sizes above. Only the extra rules (``sg13g2_maximal.drc``)
+check the space between fill shapes, as described below.
 
-Metal2 has the least margin, 4.7 points over its global minimum, because
-routed areas leave few gaps wide enough for fill. GatPoly comes next with 2.6
+Metal2 has the least margin, 4.9 points over its global minimum, because
+routed areas leave few gaps wide enough for fill. GatPoly comes next with 2.7
 points, and seven eighths of its fill lies outside the core.
+
+Sign-off DRC
+~~~~~~~~~~~~
+
+The sign-off's DRC of run C8 was stopped after two hours with two decks
+unfinished. The decks that finished found three kinds of marker, and only
+the first one came from this step:
+
+==========================  ======================  ==================================
+Rules                       Run C8 markers          Cause
+==========================  ======================  ==================================
+M2Fil.b to M5Fil.b          55, 88, 15 and 2        fill parts on grids of their own
+M2.d, M3.d, M4.d            206, 56 and 6           the sign-off's copy of the lanes
+Pad.fR, Metal2 to TM2       581, 72 on each of      the kit's bond pad against its
+                            Metal3 to TM1, 105      I/O cell
+==========================  ======================  ==================================
+
+The fill markers are gone with the change described above. We ran the
+extra rules on 16 um clips around 19 of run C9's pairs. They flag every
+place in the old ``ingoda_chip.gds`` and none in the new one, nor in
+``6_final.gds``.
+
+All 268 area markers lie in the lanes' logic, below their SRAMs. In the
+chip's GDS, with fill or without, each of those wires joins a via's pad and
+passes. For example the Metal3 wire at (1163.91, 1394.72) in lane 0 makes
+0.146 um2 with its pad. The sign-off checks its own copy of the GDS, in which
+the lanes lack their via cuts and some of their via pads and wires, and the
+stubs left there break the 0.144 um2 minimum. On clips of that copy from run
+C9 the area rules flag all 18 of run C8's places we tried, and on clips of
+``ingoda_chip.gds`` none. Fill cannot cause them, because it sits on
+datatype 22 and the area rules read datatype 0. Note that the GDS merge holds
+the shapes of the standard cells and via cells twice (5,861 duplicates in
+all). The merged geometry is the same either way, and the copy drops single
+lane wires as well as doubled pads, so we leave the duplicates in place.
+
+Pad.fR is a recommended rule and asks for 7 um of metal from the bond pad's
+dfpad square into the I/O cell. The kit's I/O cells bring their pad pin out as
+a 70 x 3 um band on Metal2 to TopMetal2, and their next metal, 4 um or more
+further in, belongs to the supply rails. So every pad leaves one 70 x 4 um
+marker on Metal3 to TopMetal1, and several more on Metal2 and TopMetal2, where
+the cell's own metal splits the band. The sign-off notes these markers for the
+kit's bond pad against its I/O cell and does not count them. The pads could
+meet the rule if ``flow/scripts/chip_pads.tcl`` placed the bond pads at least
+4 um further out (``-offset`` of -74 um or less) and a 70 um wide strip on
+each metal joined every bond pad to its pin. The band outside the pads has
+room for it, but we keep the platform's placement.
 
 Checks
 ------
