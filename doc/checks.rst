@@ -483,6 +483,26 @@ With the flow's nominal ``6_final.spef`` at both corners
 (``FLAT_SOURCE=flow``) the same paths lead, at -1.038 ns setup and
 -1.313 ns hold.
 
+On run C10 (with C10's sign-off parasitics and the lane of run L6) the
+lanes line up with the chip's flops, lane hold is +0.244 ns at the fast
+corner, and the check still fails on two paths. The ``func`` miss
+(-0.003 ns) runs from ``in_data[6]`` into the ``SCD`` pin of a lane 0 flop,
+which the flop's scan mux takes only while ``scan_en`` is 1; the ``func``
+SDC holds ``scan_en`` at 0, but the timer checks ``SCD`` setup whatever
+the mux selects. The ``bist`` miss (-0.609 ns) is the ``spi_miso`` strobe,
+which sign-off also reports (``runs/chip_route_3.rst``).
+
+======  ======  =========  ========  ==========  =========
+Mode    Corner  Setup WNS  Hold WNS  Lane setup  Lane hold
+======  ======  =========  ========  ==========  =========
+func    slow    -0.003     0.029     -0.003      0.769
+func    fast    1.942      0.002     1.942       0.244
+shift   slow    17.253     0.125     18.921      0.769
+shift   fast    18.501     0.000     19.586      0.245
+bist    slow    -0.609     0.125     0.829       0.393
+bist    fast    2.756      0.000     3.841       0.244
+======  ======  =========  ========  ==========  =========
+
 Top routing layer
 -----------------
 

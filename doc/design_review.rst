@@ -63,9 +63,10 @@ First review
      - About 1.0 ns lead on every macro clock pin, link-side ports
        included; the rest by hold buffers.
      - lane sign-off, runs L5 and L6 (SRAM clock pins 0.97 ns ahead, hold
-       +0.070 ns at the fast corner); chip clock tree, run C8, where the
-       core-side FIFO ports lead by about 1.0 ns and the link-side ports do
-       not lead, since no tree net reaches them earlier (open)
+       +0.070 ns at the fast corner); chip clock tree, runs C8 and C9, where
+       the core-side FIFO ports lead by about 1.0 ns and the link-side ports
+       do not lead, since no tree net reaches them earlier (open); chip
+       hold passes at the fast corner in every mode, run C9
    * - R6
      - ``acc + alpha * (src - acc)`` puts a subtract, a 9 x 8 multiply and
        an add in the loop, about 9 to 10 ns.
@@ -94,7 +95,8 @@ First review
      - Test-mode reset bypass, soft resets held off by ``test_mode``,
        ``rst_n`` held high while shifting.
      - ``make scan-shift``: four patterns through all eight chains of the
-       chip's netlist at the clock-tree stage, run C7
+       chip's routed netlist, passing on runs C8 (once the check counted
+       the falling-edge ``spi_miso`` flop as taking no cycle) and C9
    * - R10
      - Four-word span packets cap throughput at one run every 4.7 cycles.
      - serious
@@ -118,22 +120,26 @@ First review
      - minor
      - Link and SPI budgets bind in ``func`` only; test-mode pins are timed
        against ``core_clk``.
-     - ``signoff run --early`` in every mode
+     - ``signoff run --early`` in every mode; at the routed chip the
+       ``spi_miso`` strobe in ``bist`` misses by 2.05 ns (run C9), and run
+       C10 moves its register to the pad (open)
    * - R14
      - The early macro clock cannot come from the chip's tree through the
        lane's single clock port.
      - minor
      - The lane's own tree builds the lead; the chip balances the lane's
        clock pin.
-     - lane sign-off, runs L5 and L6; chip run C8, where each lane's clk
-       pin has a buffer of its own and arrives within 0.07 ns of its
-       target and every setup item of the chip's sign-off passes;
-       ``make flat-timing`` not yet run on C8 (open)
+     - lane sign-off, runs L5 and L6; chip runs C8 and C9, where each
+       lane's clk pin has a buffer of its own and arrives within 0.07 ns of
+       its target and every setup item of the chip's sign-off passes;
+       ``make flat-timing`` on C9: lane hold +0.249 ns at the fast corner,
+       lane setup -0.292 ns on a scan input that ``func`` does not select
+       (open, ``runs/chip_route_3.rst``)
    * - R15
      - Two segments per lane cannot balance eight chains at five lanes.
      - minor
      - Eight segments per lane.
-     - ``make scan-balance``: 1,092 to 1,097 flops a chain, run C7
+     - ``make scan-balance``: 1,092 to 1,098 flops a chain, runs C8 and C9
    * - R16
      - At five lanes the output link caps throughput below the lane rate.
      - minor

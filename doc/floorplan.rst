@@ -282,7 +282,8 @@ repaired only afterwards:
   each group gets a buffer at its centre. Split in three by count alone,
   the same registers saw a 159 ps clock edge at typical in run C8.
 - Any clock net with more than 8 loads, or a leaf net spread over more than
-  250 um, is split among new buffers.
+  250 um, is split among new buffers. The clock pins of one macro stay
+  together in such a split.
 - The ``spi_miso`` register leaves on the falling edge, and in the test
   modes the tester strobes the pin on the next one. The pad alone takes
   4.5 ns into 10 pF at the slow corner, so the register, the buffers
@@ -299,7 +300,11 @@ After the repair, ``flow/scripts/chip_scan_hold.tcl`` puts a delay cell in
 front of any scan input still within 0.1 ns of a hold miss and in front of
 any pin, data or scan, that an early register reaches within 0.15 ns.
 Those paths start almost a nanosecond before their registers' clock, and
-routing took another 0.06 ns from one of them in run C8.
+routing took another 0.06 ns from one of them in run C8. A delay cell also
+goes behind the ``out_pause`` pad. In the test modes the tester drives that
+pin 0.2 of a period after ``core_clk``, and its synchronizer takes
+``core_clk`` through the output domain's tree, while the function cuts
+hold from the pin, so repair never sees that path.
 
 Seal ring and fill
 ------------------

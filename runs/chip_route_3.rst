@@ -146,3 +146,59 @@ Changes in C10
   strobe short by about half a nanosecond.
 - Clock-net splits keep the clock pins of one macro in one part.
 - A delay cell behind the ``out_pause`` pad.
+
+C10 ran the clock-tree stage on 6 threads (C9's on 8), so its tree and
+everything after it differ from C9's beyond these changes. Global routing
+had no overflow; repair added 49 buffers and 32 hold buffers and stopped at
+the same -0.602 ns in the flow's view; the detailed router reached 0
+violations, repaired 6 antenna violations and routed clean again, in 60
+minutes on 6 threads. The finished GDS was made with the fill fix of
+commit 99b5c0d (density passes). C10 has 28,611 standard cells, 483,040
+um2.
+
+Sign-off of C10
+---------------
+
+``signoff run signoff/ingoda_chip.toml --only`` with every group but drc,
+bench, coverage and mutants (the RTL and bench are those of C9, whose
+sign-off passed them), in its own output folder; the verdict is therefore
+PARTIAL. The ``out_pause`` hold and ``make macro-pins`` now pass, and the
+``spi_miso`` strobe misses by 0.587 ns instead of 2.047. Two misses are
+new, and both come from the rebuilt tree and repair rather than from the
+changes:
+
+- clocks, ``slew/*/typ_1p20V_25C``: 183.99 ps at the early ``bist_done``
+  register's clock pin and one more pin, against 150 ps.
+- electrical, ``slew/*/slow_1p08V_125C``: seven pins on the input net of
+  placement buffer ``u_formatter/place8295`` at 2.584 ns against Liberty's
+  2.507 ns.
+
+==========================  ===========  ===========
+Item                         C9           C10
+==========================  ===========  ===========
+output_setup/bist/slow       -2.047 ns    -0.587 ns
+hold/bist/slow               -0.299 ns    passes
+clock slew at typical        passes       183.99 ps
+signal slew at slow          passes       2.584 ns
+make macro-pins              fails        passes
+==========================  ===========  ===========
+
+Own checks on C10: ``make macro-pins``, ``make scan-balance``, ``make
+scan-shift``, ``make top-layer`` and ``make supply-current`` pass. ``make
+flat-timing`` (with C10's sign-off parasitics) fails on the same two
+paths as sign-off and on the ``SCD`` input of lane 0 described above:
+
+=====  ======  =========  ========  ==========  =========
+Mode   Corner  Setup WNS  Hold WNS  Lane setup  Lane hold
+=====  ======  =========  ========  ==========  =========
+func   slow    -0.003     0.029     -0.003      0.769
+func   fast    1.942      0.002     1.942       0.244
+shift  slow    17.253     0.125     18.921      0.769
+shift  fast    18.501     0.000     19.586      0.245
+bist   slow    -0.609     0.125     0.829       0.393
+bist   fast    2.756      0.000     3.841       0.244
+=====  ======  =========  ========  ==========  =========
+
+Not done: DRC of C10, and an ECO on the routed database for the two new
+slew misses. The next pass should build the tree at a fixed thread count
+and keep the early registers' root net within the clock slew limit.

@@ -196,6 +196,32 @@ standard-cell area without fill.
      - see record
      - see record
      - `C8 <chip_route_2.rst>`_
+   * - C9
+     - 3cec672
+     - chip
+     - routed
+     - setup passes but bist output (-2.047, ``spi_miso``)
+     - -2.414 (bist output)
+     - -0.299 (slow, bist) / passes
+     - 0
+     - 0 (router); DRC see record
+     - 28,615
+     - 482,911
+     - see record
+     - `C9 <chip_route_3.rst>`_
+   * - C10
+     - fdb03fc
+     - chip
+     - routed
+     - setup passes but bist output (-0.587, ``spi_miso``)
+     - -0.855 (bist output)
+     - passes / passes
+     - 0
+     - 0 (router); DRC not run
+     - 28,611
+     - 483,040
+     - see record
+     - `C10 <chip_route_3.rst>`_
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

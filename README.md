@@ -9,30 +9,31 @@ engine. It is a full chip in IHP SG13G2 at 117.5 MHz: a 72-pad ring, four
 compositing lanes hardened as one partition (`ingoda_lane`), eight SRAMs,
 SPI control, scan and memory BIST.
 
-![Chip after routing (run C8)](runs/ingoda_chip_final.png)
+![Chip after routing (run C10)](runs/ingoda_chip_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit aac7c90
 (doc/spec.rst, "RTL freeze and outline"). The compositing lane is **signed off**:
 `signoff run signoff/ingoda_lane.toml` gave SIGNOFF PASS on commit 83e22bc
 with the layout of run L6, whose views are byte-identical to run L5's
-(`runs/signoff_ingoda_lane.txt`). The chip's second pass, run C8 (flow of
-commit 2fb5ff5, `runs/chip_route_2.rst`), reached GDS with seal ring and
-fill, and its sign-off (`signoff run signoff/ingoda_chip.toml --record`,
-started on that GDS) had passed LVS and every check but equiv (a stale
-pending row only), crossings, electrical, slack, clocks, routing and rtl
-(a stale pending row only) when these figures were written; its DRC was
-still running and is not judged here. The misses are in `signoff/pending`,
-written from the run's log before its report was complete. Bench,
-coverage and mutant figures are from commit 76f7fa5, whose RTL is that of
-aac7c90, and the bench, coverage and mutants passed again in run C8's
-sign-off.
+(`runs/signoff_ingoda_lane.txt`). The chip's third pass, run C9 (flow of
+commit 3cec672, `runs/chip_route_3.rst`), reached GDS with seal ring and
+fill. Its sign-off (`signoff run signoff/ingoda_chip.toml --record`) passed
+every group but slack (two test-mode misses), routing (the bond pads, a
+`tool:` row) and DRC, which was still running when these figures were
+written and is not judged here. Run C10 (flow of commit fdb03fc, the
+layout now in `build/`, picture above) changes only the clock-tree stage.
+Its sign-off without DRC, bench, coverage and mutants (a PARTIAL verdict)
+fixed C9's `out_pause` hold and the macro-pin check and brought the
+`spi_miso` miss from 2.05 to 0.59 ns, and showed two new slew misses. Bench, coverage and mutant figures
+are from commit 76f7fa5, whose RTL is that of aac7c90, and the bench,
+coverage and mutants passed again in run C9's sign-off.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | lane +0.101 ns (all modes); chip: every setup item passes in every mode and corner (C7 read -1.067 ns) | sign-off, runs L6 and C8 |
-| Hold at slow and fast | 0 | lane +0.070 ns (fast); chip -0.061 ns at the fast corner (bist_done into the BIST result register), all other hold items pass | sign-off, runs L6 and C8 |
+| Core clock, slow corner | 8.51 ns | lane +0.101 ns (all modes); chip: every register-to-register setup item passes in every mode and corner; the `spi_miso` output misses the tester strobe in `bist` by 0.587 ns | sign-off, runs L6 and C10 |
+| Hold at slow and fast | 0 | lane +0.070 ns (fast); chip: every hold item passes | sign-off, runs L6 and C10 |
 | Cycles per run, 16 objects | 4.0 | 4.000 | bench `workload` |
 | Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
 | Edge latency | 21 cycles | 21 at the pins, an upper bound that holds 3 cycles of output-link wait; 18 in the pipeline (`make latency`) | bench `latency` |
@@ -41,10 +42,10 @@ sign-off.
 | Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | `signoff run --only coverage`, run L5 |
 | Starting utilization | 56% | 56.02% (floorplan check) and 55.82% (`make utilization`, which counts tie cells as synthesized) | doc/floorplan.rst |
 | Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane) | doc/spec.rst, `scripts/count_cells.py` |
-| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip passes its 2% | sign-off, runs L5 and C7 |
-| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C8 |
-| DRC, LVS, antennas | clean | lane clean; chip LVS and antennas pass, routing 0 violations, DRC not finished | runs L6 and C8 |
-| Gate-level simulation | passes | lane and chip pass (24 of 24 items) | sign-off, runs L6 and C8 |
+| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip passes its 2% | sign-off, runs L5 and C10 |
+| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C10 |
+| DRC, LVS, antennas | clean | lane clean; chip antennas pass and routing has 0 violations (C10), LVS passes (C9); chip DRC not judged (see the record of C9) | runs L6, C9 and C10 |
+| Gate-level simulation | passes | lane and chip pass (24 of 24 items) | sign-off, runs L6 and C10 |
 
 ## Closed and open
 
@@ -61,37 +62,49 @@ Closed:
   the lane, and its sign-off in `func`, `shift` and `bist` at the slow,
   typical and fast corners: timing, electrical, clocks, DRC, LVS,
   antennas, IR drop, power, equivalence and the RTL comparison pass.
+- The chip to GDS with seal ring and fill (runs C9 and C10), and its
+  sign-off in every mode and corner on C9 for every group but DRC, with
+  LVS, equivalence, the RTL comparison, crossings, gate-level simulation,
+  IR drop, power, capacitance and the clock tree's slew and port skew
+  passing there.
 - Own checks, each seen failing on its bad input: floorplan, starting
   utilization, macro pins, scan balance, scan shift, supply current,
-  four-state reset simulation, internal latency, flat timing and the
-  chip's density fill (`doc/checks.rst`).
+  four-state reset simulation, internal latency, flat timing, the chip's
+  density fill and the top-layer check (`doc/checks.rst`). On C10 macro
+  pins, scan balance, scan shift (counting shift cycles, so that the
+  falling-edge `spi_miso` flop in chain 0 takes none), top layer, supply
+  current and utilization pass; flat timing fails (see below).
 
 Open (see `signoff/pending`, `runs/` and the verification plan):
-- The chip's sign-off (run C8): hold -0.061 ns at the fast corner after
-  the early `bist_done` register; clock-pin slew up to 159 ps at typical on
-  the input capture registers; capacitance 302 to 338 fF against 300 fF on
-  a few placement buffers; the eight `in_data` to lane 0 `scan_in` paths
-  need a crossing entry; the bond pads above Metal5 (a `tool:` row, with
-  `make top-layer` standing in, which passes on C8). DRC of the chip has
-  not run to the end.
-- Own checks on C8 that fail: `make scan-shift` (1,136 mismatches, chain
-  0 wrong from its first patterns; not diagnosed) and `make macro-pins`
-  (`u_out_fifo/u_ram/u_ram_1/A_BIST_CLK is not on the net of A_CLK`: the
-  clock script gave the two pins drivers of their own, where it should
-  drive a macro port's pins from one buffer). Flat timing has not been run
-  on C8.
+- The chip's sign-off (run C10): the `spi_miso` strobe in `bist` (-0.587
+  ns: the falling-edge clock pad, the core tree up to the SPI clock mux and
+  4.5 ns in the pad's 10 pF leave no room in one period); clock slew of
+  184 ps at typical on the early `bist_done` register and one more pin;
+  signal slew of 2.584 ns against 2.507 on seven pins in the formatter; the
+  bond pads above Metal5 (a `tool:` row, with `make top-layer` standing
+  in, which passes). The two slew misses are new in C10, whose tree was
+  built on 6 threads against C9's 8; C9 passed both.
+- Chip DRC has not run to the end on any run: two of its decks ran over
+  two hours on C8. The decks that finished on C8 reported fill spacing
+  (fixed in the fill script since), the recommended pad-exit rule, and
+  metal-area markers inside the lanes that the chip's own GDS does not
+  hold (`runs/chip_route_3.rst`, doc/floorplan.rst).
+- `make flat-timing` fails on C10: the `spi_miso` strobe as above, and
+  -0.003 ns from `in_data[6]` into a lane 0 flop's scan input, which the
+  timer checks although `func` holds `scan_en` at 0.
 - The post-route ECO (`make ingoda_chip-eco`) is a trial beside the flow:
-  on C7 it made the electrical misses worse (`runs/chip_route_2.rst`).
-- The chip's stage stamps are older than its global-route settings, since
-  the last route attempts of C8 ran on the ORFS targets directly, so
-  `make` will run every chip stage again.
+  on C7 it made the electrical misses worse (`runs/chip_route_2.rst`), so
+  the last misses are not yet repaired on the routed database.
+- The chip's stage stamps are older than its settings, since C9's global
+  route and C10 ran on the ORFS targets directly, so `make` will run every
+  chip stage again.
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
   lane count"); LANES stays at 4 because three lanes miss the throughput.
 - Four surviving chip mutants without a test (listed in the verification
   plan).
-- The output FIFO's read-port clock pins lag the out_clk registers (2.36
-  ns against a mean of 1.63 ns) and the span FIFO's write-port pins sit at
-  the in_clk mean: no tree net reaches them earlier (run C8).
+- The output FIFO's read-port clock pins lag the out_clk registers (2.35
+  ns against a target of 0.64 ns) and the span FIFO's write-port pins sit
+  at the in_clk mean: no tree net reaches them earlier (runs C8 to C10).
 
 ## Build and test
 
