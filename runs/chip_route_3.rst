@@ -161,8 +161,11 @@ Sign-off of C10
 
 ``signoff run signoff/ingoda_chip.toml --only`` with every group but drc,
 bench, coverage and mutants (the RTL and bench are those of C9, whose
-sign-off passed them), in its own output folder; the verdict is therefore
-PARTIAL. The ``out_pause`` hold and ``make macro-pins`` now pass, and the
+sign-off passed them), in its own output folder. It ended ``SIGNOFF FAIL ingoda_chip (not signed off): 20 passed;
+failed: slack, clocks, electrical; open: routing``, because the pending
+list it started with was C9's. LVS passed (25 of 25), and the run's
+figures were setup slack -0.587 ns (the ``spi_miso`` output) and hold
+slack +0.017 ns. The ``out_pause`` hold and ``make macro-pins`` now pass, and the
 ``spi_miso`` strobe misses by 0.587 ns instead of 2.047. Two misses are
 new, and both come from the rebuilt tree and repair rather than from the
 changes:

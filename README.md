@@ -17,12 +17,15 @@ The design is **not signed off**. The RTL is frozen at commit aac7c90
 with the layout of run L6, whose views are byte-identical to run L5's
 (`runs/signoff_ingoda_lane.txt`). The chip's third pass, run C9 (flow of
 commit 3cec672, `runs/chip_route_3.rst`), reached GDS with seal ring and
-fill. Its sign-off (`signoff run signoff/ingoda_chip.toml --record`) passed
-every group but slack (two test-mode misses), routing (the bond pads, a
-`tool:` row) and DRC, which was still running when these figures were
-written and is not judged here. Run C10 (flow of commit fdb03fc, the
+fill. Its sign-off (`signoff run signoff/ingoda_chip.toml --record`,
+`runs/signoff_ingoda_chip_c9.txt`) passed every group but slack (two
+test-mode misses), routing (the bond pads, a `tool:` row) and DRC, which
+was still running when these figures were written and is not judged here;
+electrical and clocks failed only on C8's pending rows, under which
+nothing failed any more, and those rows were removed. Run C10 (flow of commit fdb03fc, the
 layout now in `build/`, picture above) changes only the clock-tree stage.
-Its sign-off without DRC, bench, coverage and mutants (a PARTIAL verdict)
+Its sign-off without DRC, bench, coverage and mutants (SIGNOFF FAIL, as
+it started with C9's pending list; `runs/signoff_ingoda_chip_c10.txt`)
 fixed C9's `out_pause` hold and the macro-pin check and brought the
 `spi_miso` miss from 2.05 to 0.59 ns, and showed two new slew misses. Bench, coverage and mutant figures
 are from commit 76f7fa5, whose RTL is that of aac7c90, and the bench,
@@ -44,7 +47,7 @@ coverage and mutants passed again in run C9's sign-off.
 | Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane) | doc/spec.rst, `scripts/count_cells.py` |
 | Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip passes its 2% | sign-off, runs L5 and C10 |
 | Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C10 |
-| DRC, LVS, antennas | clean | lane clean; chip antennas pass and routing has 0 violations (C10), LVS passes (C9); chip DRC not judged (see the record of C9) | runs L6, C9 and C10 |
+| DRC, LVS, antennas | clean | lane clean; chip antennas pass and routing has 0 violations (C10), LVS passes (C9 and C10, 25 of 25); chip DRC not judged (see the record of C9) | runs L6, C9 and C10 |
 | Gate-level simulation | passes | lane and chip pass (24 of 24 items) | sign-off, runs L6 and C10 |
 
 ## Closed and open
