@@ -103,7 +103,20 @@ failing:
 - routing, ``top_layer``: the 50 bond pads on TopMetal2, a ``tool:`` row,
   tried again and failing alike.
 
-DRC had not finished when this record was written.
+DRC had not finished when this record was written: the latch-up deck
+(``extra4``) ended after 2 h 10 min with nothing found, and the front-end
+deck (``extra0``) was still running after 2 h 14 min. The decks that had
+finished wrote the same classes as on C8: ``Pad.fR`` 974 (recommended),
+``M2.d`` 207, ``M3.d`` 55 and ``M4.d`` 6 inside the lanes, and fill spacing
+``M2Fil.b`` to ``M5Fil.b`` 149. The fill spacing comes from our fill step
+and is fixed for C10's GDS (commit 99b5c0d): KLayout's fill gives each part
+of a free polygon cut at a neck its own grid, and the script now drops one
+shape of each pair closer than the pass's gap. The area markers appear in
+the sign-off's own copy of the GDS, in which the lanes lack their via
+cuts, while a flat scan of the chip's GDS finds no Metal2 to Metal5
+polygon under 0.144 um2 and the lane cell in the chip's GDS equals the
+lane's own GDS. Whether that is a fault of the tool is not settled, so the
+markers are not yet a pending row.
 
 Own checks on C9: ``make scan-balance`` passes (1,092 to 1,098 flops, one
 falling-edge flop in chain 0, shifted in 1,092 to 1,098 cycles), ``make
