@@ -103,20 +103,21 @@ failing:
 - routing, ``top_layer``: the 50 bond pads on TopMetal2, a ``tool:`` row,
   tried again and failing alike.
 
-DRC had not finished when this record was written: the latch-up deck
-(``extra4``) ended after 2 h 10 min with nothing found, and the front-end
-deck (``extra0``) was still running after 2 h 14 min. The decks that had
-finished wrote the same classes as on C8: ``Pad.fR`` 974 (recommended),
-``M2.d`` 207, ``M3.d`` 55 and ``M4.d`` 6 inside the lanes, and fill spacing
-``M2Fil.b`` to ``M5Fil.b`` 149. The fill spacing comes from our fill step
-and is fixed for C10's GDS (commit 99b5c0d): KLayout's fill gives each part
-of a free polygon cut at a neck its own grid, and the script now drops one
-shape of each pair closer than the pass's gap. The area markers appear in
-the sign-off's own copy of the GDS, in which the lanes lack their via
-cuts, while a flat scan of the chip's GDS finds no Metal2 to Metal5
-polygon under 0.144 um2 and the lane cell in the chip's GDS equals the
-lane's own GDS. Whether that is a fault of the tool is not settled, so the
-markers are not yet a pending row.
+The run ended after 9,601 s with ``SIGNOFF FAIL ingoda_chip (not signed
+off): 25 passed; failed: drc, slack, clocks, electrical; open: routing``.
+Clocks and electrical failed only on C8's rows. DRC (2 h 40 min, most of
+it in the front-end and latch-up decks) failed on fill spacing alone:
+``M2Fil.b`` 49, ``M3Fil.b`` 86, ``M4Fil.b`` 12 and ``M5Fil.b`` 2. The lanes
+are checked as black boxes, having passed their own run, so the metal-area
+markers that the C8 decks wrote inside them are not counted, and neither
+are the 974 ``Pad.fR`` markers where a bond pad meets its I/O cell. The
+fill spacing comes from our fill step. KLayout's fill gives each part of a
+free polygon cut at a neck its own grid, so facing parts got shapes down
+to 0.015 um apart. Since commit 99b5c0d the script drops one shape of each
+pair closer than the pass's gap (on clips of 19 such pairs the deck's rule
+fires on C9's GDS and on none after, and density moves by 0.02 points at
+most). C10's GDS has that fix, but no DRC deck has run on it, so the four
+rules are pending rows.
 
 Own checks on C9: ``make scan-balance`` passes (1,092 to 1,098 flops, one
 falling-edge flop in chain 0, shifted in 1,092 to 1,098 cycles), ``make

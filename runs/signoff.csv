@@ -1,17 +1,24 @@
 name,figure,value
-ingoda_chip,cell_area_um2,488749
+ingoda_chip,bench_bist_cycles,5130
+ingoda_chip,bench_cycles_per_run,4
+ingoda_chip,bench_edge_latency,21
+ingoda_chip,bench_func_cycles_per_run,4.002
+ingoda_chip,bench_grouped_cycles_per_run,7.593
+ingoda_chip,bench_power_end_ns,54854.5
+ingoda_chip,bench_power_start_ns,174.5
+ingoda_chip,cell_area_um2,482933
 ingoda_chip,core_area_um2,3.92468e+06
 ingoda_chip,die_area_um2,7.31594e+06
-ingoda_chip,excepted_endpoints,798
-ingoda_chip,exceptions,22
-ingoda_chip,hold_slack_ns,-1.2861
-ingoda_chip,max_delays_ns,18.51
+ingoda_chip,excepted_endpoints,15364
+ingoda_chip,exceptions,24
+ingoda_chip,hold_slack_ns,-0.298921
+ingoda_chip,max_delays_ns,58.51
 ingoda_chip,period_ns,8.51
-ingoda_chip,power_mw,144.854
-ingoda_chip,setup_slack_ns,-1.87917
+ingoda_chip,power_mw,144.912
+ingoda_chip,setup_slack_ns,-2.047
 ingoda_chip,synth_cells,22733
-ingoda_chip,timed_endpoints,36764
-ingoda_chip,wire_length_um,2.21607e+06
+ingoda_chip,timed_endpoints,36781
+ingoda_chip,wire_length_um,1.96376e+06
 ingoda_lane,bench_cycles_per_run,4
 ingoda_lane,bench_func_cycles_per_run,4.002
 ingoda_lane,bench_grouped_cycles_per_run,7.593

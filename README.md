@@ -20,8 +20,9 @@ commit 3cec672, `runs/chip_route_3.rst`), reached GDS with seal ring and
 fill. Its sign-off (`signoff run signoff/ingoda_chip.toml --record`,
 `runs/signoff_ingoda_chip_c9.txt`) passed every group but slack (two
 test-mode misses), routing (the bond pads, a `tool:` row) and DRC, which
-was still running when these figures were written and is not judged here;
-electrical and clocks failed only on C8's pending rows, under which
+failed on fill spacing alone (149 pairs of fill shapes under 0.42 um,
+from our fill script, fixed since on clips but not yet judged by a DRC
+run); electrical and clocks failed only on C8's pending rows, under which
 nothing failed any more, and those rows were removed. Run C10 (flow of commit fdb03fc, the
 layout now in `build/`, picture above) changes only the clock-tree stage.
 Its sign-off without DRC, bench, coverage and mutants (SIGNOFF FAIL, as
@@ -47,7 +48,7 @@ coverage and mutants passed again in run C9's sign-off.
 | Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane) | doc/spec.rst, `scripts/count_cells.py` |
 | Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip passes its 2% | sign-off, runs L5 and C10 |
 | Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C10 |
-| DRC, LVS, antennas | clean | lane clean; chip antennas pass and routing has 0 violations (C10), LVS passes (C9 and C10, 25 of 25); chip DRC not judged (see the record of C9) | runs L6, C9 and C10 |
+| DRC, LVS, antennas | clean | lane clean; chip antennas pass and routing has 0 violations (C10), LVS passes (C9 and C10, 25 of 25); chip DRC fails only on fill spacing, 149 pairs (C9; the fix is in C10's GDS, which no DRC has judged) | runs L6, C9 and C10 |
 | Gate-level simulation | passes | lane and chip pass (24 of 24 items) | sign-off, runs L6 and C10 |
 
 ## Closed and open
@@ -87,11 +88,10 @@ Open (see `signoff/pending`, `runs/` and the verification plan):
   bond pads above Metal5 (a `tool:` row, with `make top-layer` standing
   in, which passes). The two slew misses are new in C10, whose tree was
   built on 6 threads against C9's 8; C9 passed both.
-- Chip DRC has not run to the end on any run: two of its decks ran over
-  two hours on C8. The decks that finished on C8 reported fill spacing
-  (fixed in the fill script since), the recommended pad-exit rule, and
-  metal-area markers inside the lanes that the chip's own GDS does not
-  hold (`runs/chip_route_3.rst`, doc/floorplan.rst).
+- Chip DRC: C9's run (2 h 40 min) failed on fill spacing only (49, 86,
+  12 and 2 pairs on Metal2 to Metal5). The fill script drops such pairs
+  since commit 99b5c0d, shown on clips; C10's GDS has the fix but has not
+  been through DRC, so the four rules are pending rows.
 - `make flat-timing` fails on C10: the `spi_miso` strobe as above, and
   -0.003 ns from `in_data[6]` into a lane 0 flop's scan input, which the
   timer checks although `func` holds `scan_en` at 0.
