@@ -3,6 +3,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 6
+# Threads of each level's flow, pinned: the placer, the tree builder and the
+# router give different results at different thread counts, so a level is
+# only repeatable at its own count (lane runs L5 and L6 on 6, chip from C11 on 8).
+THREADS_ingoda_lane := 6
+THREADS_ingoda_chip := 8
 
 export PDK_ROOT
 export TMPDIR = /tmp
@@ -20,7 +25,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
-	NUM_CORES=$(NUM_CORES)
+	NUM_CORES=$(THREADS_$(1))
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 LANE_RESULTS := $(call results,ingoda_lane)
@@ -56,8 +61,18 @@ scripts_ingoda_lane = scan_replace lane_macro rows lane_pdn lane_supply_pins lan
 	scan_stitch global_connect post_cts
 scripts_ingoda_chip = chip_pads scan_replace chip_macros rows chip_pdn chip_fastroute chip_global_place scan_stitch \
 	chip_scan_stitch global_connect post_cts chip_clocks chip_scan_hold chip_global_route lane_diodes
+# The chip's stages read only the hook scripts that they source (a stage's
+# stamp also holds the one before it, so a change still reaches every later
+# stage); the lane's stages read all of its scripts.
+chip_scripts_synth =
+chip_scripts_floorplan = chip_pads scan_replace chip_macros rows chip_pdn global_connect
+chip_scripts_place = chip_global_place scan_stitch chip_scan_stitch chip_fastroute global_connect
+chip_scripts_cts = post_cts chip_clocks chip_scan_hold global_connect
+chip_scripts_route = chip_global_route chip_fastroute lane_diodes global_connect
+chip_scripts_finish =
+stage_scripts = $(if $(and $(filter ingoda_chip,$(1)),$(2)),$(chip_scripts_$(2)),$(scripts_$(1)))
 level_inputs = rtl/*.sv designs/$(1).json constraints/$(1)/*.sdc flow/$(1)/config.mk \
-	$(patsubst %,flow/scripts/%.tcl,$(scripts_$(1))) /opt/signoff/sdc.tcl $(PLATFORM_STAMP)
+	$(patsubst %,flow/scripts/%.tcl,$(call stage_scripts,$(1),$(2))) /opt/signoff/sdc.tcl $(PLATFORM_STAMP)
 LANE_VIEWS = $(LANE_ABSTRACT)/ingoda_lane.lef $(LANE_ABSTRACT)/ingoda_lane_fast.lib \
 	$(LANE_ABSTRACT)/ingoda_lane_typ.lib $(LANE_ABSTRACT)/ingoda_lane_slow.lib
 stage_inputs_ingoda_lane =
@@ -70,7 +85,7 @@ define level_rules
 .PHONY: $(1)-$(2) clean-$(1)-$(2)
 $(1)-$(2): $(PLATFORM_STAMP) $(3) $(if $(4),$(1)-$(4))
 	scripts/run_stage.sh $(call stamp,$(1),$(2)) $(if $(4),$(call stamp,$(1),$(4)),-) \
-	  $(call level_inputs,$(1)) $(call stage_inputs_$(1),$(2)) -- \
+	  $(call level_inputs,$(1),$(2)) $(call stage_inputs_$(1),$(2)) -- \
 	  bash -c '$$(call orfs,$(1)) clean_$(2) && $$(call orfs,$(1)) $(2)'
 
 clean-$(1)-$(2):
