@@ -196,11 +196,13 @@ OWN_CHECKS := check-floorplan checks $(OWN_CHECK_TARGETS)
 OWN_BAD_CASES := check-floorplan-bad checks-bad $(OWN_BAD_TARGETS)
 
 .PHONY: signoff layout
+# The chip's targets name the routed views too: they depend on abstract,
+# which would otherwise write the views again from the lane's placement.
 layout:
 	$(MAKE) --no-print-directory ingoda_lane-finish
 	$(MAKE) --no-print-directory abstract ABSTRACT_SOURCE=6_final
-	$(MAKE) --no-print-directory ingoda_chip-finish
-	$(MAKE) --no-print-directory ingoda_chip-gds
+	$(MAKE) --no-print-directory ingoda_chip-finish ABSTRACT_SOURCE=6_final
+	$(MAKE) --no-print-directory ingoda_chip-gds ABSTRACT_SOURCE=6_final
 
 signoff: layout
 	status=0; \
