@@ -376,6 +376,16 @@ netlists are written again from ``6_final.odb`` into
 the antenna diodes that the SPEF still names. With that netlist the
 boundary nets lost part of their parasitics (98.91% annotated).
 
+In ``func`` and ``bist`` the SDC holds ``scan_en`` at 0, so every scan
+flop takes its ``D`` input and its ``SCD`` input cannot change its state.
+The cells' ``SCD`` setup arcs carry no condition, so the timer checks them
+anyway, and in run C10 the path from ``in_data[6]`` into the first flop of
+lane 0's segment missed by 3 ps there. In these two modes the session
+first reads the logic value that the timer propagates to every ``SCE``
+pin, fails if any of them is not a constant 0, and then sets the setup
+check on every ``SCD`` pin false. Their hold checks stay, and ``shift``
+keeps every check.
+
 Every session reports the worst slack and the TNS for setup and hold over
 all path groups, recovery and removal included. It also reports the worst
 paths through the lane pins (all but ``clk``) in each direction, and the
@@ -390,6 +400,8 @@ The check fails when:
 
 - a setup or hold slack is negative in any session,
 - a Liberty file, netlist, SPEF or SDC is missing or does not read,
+- in ``func`` or ``bist``, a scan flop's ``SCE`` pin is not at a constant
+  0, or the netlist has no scan flop,
 - an instance stays unlinked (bond pads, pad corners and pad fillers have
   no Liberty view and are allowed), or no lane instance is found,
 - fewer than 99% of the drivers are annotated (``FLAT_ANNOTATION_MIN``).
@@ -433,6 +445,9 @@ Case                                   Expected failure
 =====================================  ======================================
 ``short_period.sdc``                   ``core_clk`` cut to 2 ns, negative
                                        setup slack
+``scan_en_free.sdc``                   ``func`` with the case analysis on
+                                       ``scan_en`` removed, so the scan
+                                       flops' ``SCE`` pins are not held
 ``absent.spef`` (not present)          the lane SPEF is missing
 ``lane_partial.spef``                  a lane SPEF with one net, so about
                                        30% of the drivers are annotated

@@ -131,6 +131,7 @@ FLAT_BAD := $(FLAT_BUILD)/bad
 flat-timing-bad: $(FLAT_PLACED_INPUTS)
 	rm -rf $(FLAT_BAD)
 	@$(call flat_placed_session,func,slow,$(FLAT_BAD)/short_period,$(FLAT_PLACED)/ingoda_lane.v,$(FLAT_PLACED)/ingoda_lane.spef,$(FLAT_CASES)/short_period.sdc)
+	@$(call flat_placed_session,func,slow,$(FLAT_BAD)/scan_en_free,$(FLAT_PLACED)/ingoda_lane.v,$(FLAT_PLACED)/ingoda_lane.spef,$(FLAT_CASES)/scan_en_free.sdc)
 	@$(call flat_placed_session,func,slow,$(FLAT_BAD)/absent_spef,$(FLAT_PLACED)/ingoda_lane.v,$(FLAT_CASES)/absent.spef,constraints/ingoda_chip/func.sdc)
 	@$(call flat_placed_session,func,slow,$(FLAT_BAD)/partial_spef,$(FLAT_PLACED)/ingoda_lane.v,$(FLAT_CASES)/lane_partial.spef,constraints/ingoda_chip/func.sdc)
 	@$(call flat_placed_session,func,slow,$(FLAT_BAD)/renamed_lane,$(FLAT_CASES)/lane_renamed.v,$(FLAT_PLACED)/ingoda_lane.spef,constraints/ingoda_chip/func.sdc)

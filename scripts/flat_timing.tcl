@@ -100,6 +100,32 @@ if { $::env(FLAT_CLOCKS) eq "propagated" } {
   set_propagated_clock [all_clocks]
 }
 figure clocks $::env(FLAT_CLOCKS)
+# Scan data inputs in the capture modes
+# In func and bist, scan_en is held at 0, so every scan flop takes D and
+# its SCD cannot change its state. The cells' SCD setup arcs carry no
+# condition, so the timer still checks them (in_data into the first flop of
+# each lane segment missed by 3 ps in run C10). The check is set false once
+# the timer shows every SCE pin at a constant 0.
+if { $mode in {func bist} } {
+  set scan_data [get_pins -quiet -hierarchical */SCD]
+  set free_enables {}
+  foreach pin $scan_data {
+    set enable [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == SCE"]
+    if { [llength $enable] != 1 || [sta::pin_sim_logic_value $enable] ne "0" } {
+      lappend free_enables [get_full_name $pin]
+    }
+  }
+  figure scan_data_pins [llength $scan_data]
+  figure scan_enables_not_held [llength $free_enables]
+  if { [llength $scan_data] == 0 } {
+    fail "no scan flop in the netlist"
+  }
+  if { [llength $free_enables] > 0 } {
+    fail "[llength $free_enables] scan flops have SCE not held at 0 in $mode, first [lindex $free_enables 0]"
+  }
+  set_false_path -setup -to $scan_data
+}
+
 set core_period [get_property [get_clocks core_clk] period]
 figure core_clk_period_ns [format %.3f $core_period]
 puts "core_clk period [format %.3f $core_period] ns"
