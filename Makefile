@@ -106,9 +106,9 @@ stage_before = $(if $(filter floorplan,$(1)),synth,$(if $(filter place,$(1)),flo
 $(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_lane,$(stage),,$(call stage_before,$(stage)))))
 $(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_chip,$(stage),$(if $(filter synth,$(stage)),abstract,),$(call stage_before,$(stage)))))
 
-# Post-route repair of the chip on extracted parasitics, as a trial beside
-# the flow: it reads 5_3_fillcell.odb and writes 5_4_eco.odb, which the
-# finish stage does not read (runs/chip_route_2.rst).
+# Post-route repair of the chip on extracted parasitics: it reads 5_route.odb
+# and 5_route.sdc and writes 5_4_eco.odb and 5_4_eco.sdc, a copy of its input
+# when nothing misses. The finish stage does not read it yet.
 .PHONY: ingoda_chip-eco clean-ingoda_chip-eco
 ingoda_chip-eco: $(PLATFORM_STAMP) ingoda_chip-route
 	scripts/run_stage.sh $(call stamp,ingoda_chip,eco) $(call stamp,ingoda_chip,route) \

@@ -1,0 +1,3 @@
+eco check: FAIL slew
+eco check: FAIL capacitance
+eco check: FAIL fanout
