@@ -272,9 +272,18 @@ repaired only afterwards:
   macro's test mux must see one clock on both. A far feed runs through a
   chain of buffers, one every 400 um.
 - The registers that drive ``bist_done``, ``bist_fail``, ``irq`` and
-  ``in_afull`` take their clock 2.0 ns ahead of the mean, since the tester
-  and the host strobe these pins at the next edge and the pad's 10 pF
-  load takes most of the period.
+  ``in_afull`` take their clock about 2.0 ns ahead of the mean, since the
+  tester and the host strobe these pins at the next edge and the pad's
+  10 pF load takes most of the period. The three on ``core_clk`` move to
+  the core's edge beside their pads with the buffers between them and the
+  pad. Their other loads go behind a buffer of their own there, so that
+  hold repair delays those loads and not the pad, and their D inputs come
+  through repeaters. Each takes its clock from a buffer beside it, fed
+  like a macro port, which brings them within 0.8 ns of that target (run
+  C12).
+  ``in_afull``'s register, on the input link's clock, stays where it is,
+  because its domain's tree is local and a feed to the pad would cost more
+  than the wire saves, and the cells on its way to the pad are sized up.
 - The input capture registers and the output registers of each link hang
   at the root of their domain, right behind its test clock mux, where the
   forwarded clock also leaves. The capture registers sit along the die's
@@ -284,17 +293,24 @@ repaired only afterwards:
 - Any clock net with more than 8 loads, or a leaf net spread over more than
   250 um, is split among new buffers. The clock pins of one macro stay
   together in such a split.
+- The SPI logic lies in the north, but its pads are in the south. The
+  SPI clock mux moves to the core's edge between the ``core_clk`` and
+  ``spi_sclk`` pads and takes ``core_clk`` straight from its pad, and a
+  chain of buffers carries the domain's clock from there to the domain's
+  tree.
 - The ``spi_miso`` register leaves on the falling edge, and in the test
   modes the tester strobes the pin on the next one. The pad alone takes
   4.5 ns into 10 pF at the slow corner, so the register, the buffers
   between it and its pad and the inverter on its clock sit at the core's
-  edge beside the pad, and the inverter takes its clock from a chain of
-  buffers off the SPI clock mux, ahead of the SPI tree.
-- In the test modes ``core_clk`` also clocks the SPI registers, through
-  their domain's clock mux and a shallow tree, 0.8 ns ahead of the core's
-  mean at the slow corner in run C8. Delay cells between that mux and the
-  SPI tree bring them to the core's mean. In function the SPI timing counts
-  from its own registers' mean, so the delay costs nothing there.
+  edge beside the pad. The inverter takes its clock from a buffer off the
+  mux, next to it, through one delay cell, and the register's D input
+  comes through repeaters from the shift logic. The delay cell shares the
+  slack between the strobe and the half period from the shift register.
+- In the test modes ``core_clk`` also reaches the SPI registers, and
+  straight from the pad it arrives about 0.7 ns ahead of the core's mean.
+  Delay cells between the mux and the chain bring the SPI registers to
+  the core's mean. In function the SPI timing counts from its own
+  registers' mean, so the delay costs nothing there.
 
 After the repair, ``flow/scripts/chip_scan_hold.tcl`` puts a delay cell in
 front of any scan input still within 0.1 ns of a hold miss and in front of

@@ -222,6 +222,32 @@ standard-cell area without fill.
      - 483,040
      - see record
      - `C10 <chip_route_3.rst>`_
+   * - L7
+     - d155887
+     - lane
+     - routed
+     - +0.101
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 11,123
+     - 180,879
+     - 76.5%
+     - `L7 <chip_route_4.rst>`_
+   * - C11
+     - d155887
+     - chip
+     - routed
+     - not signed off (``spi_miso`` strobe -0.488 at the tree, placement parasitics)
+     - see record
+     - see record
+     - 0
+     - 0 (router); DRC see record
+     - 28,566
+     - 482,057
+     - see record
+     - `C11 <chip_route_4.rst>`_
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

@@ -1,0 +1,105 @@
+C11 and C12: the chip's fourth pass to GDS
+=========================================
+
+Both runs were made on a new machine (15 cores) from the committed scripts,
+with the lane rebuilt first as run L7. Every chip stage now runs on 8
+threads and every lane stage on 6, pinned in the Makefile, because the
+placer, the tree builder and the router give other results at another
+thread count (C10's tree was built on 6 threads and C9's on 8). The chip's
+stages are stamped on the hook scripts they source, so that a change to the
+clock plan reruns the chip from its tree and no earlier.
+
+Run L7
+------
+
+The lane went from synthesis to its views in 17 minutes. ``signoff run
+signoff/ingoda_lane.toml`` gave SIGNOFF PASS again (29 checks passed),
+with setup +0.101 ns and hold +0.070 ns, the figures of L5 and L6
+(``runs/signoff_ingoda_lane.txt``). The views of L7:
+
+==========================  ================================================================
+View                         SHA-256
+==========================  ================================================================
+``ingoda_lane.lef``          0a5726f8f612a598e41155ce40282994bf68356559b9102dcea56c9a529bb659
+``ingoda_lane_fast.lib``     7fc53dec3fcbcdd2be2ea17c86d42156dbac14d43466b3dace8186006c2964ec
+``ingoda_lane_typ.lib``      1165e912d2624853b09888b2ddf79d3f511c49e6500c9ba086d84c25c9d74fa1
+``ingoda_lane_slow.lib``     d564dacf32407602b652d889d9e676a8d309029fbcb8c025e1eff58d0d37a8fc
+``6_final.gds``              63370a0b5a17ac73bc8d6f253e4855b45774b4151cf0edc79b25dd7372defea6
+==========================  ================================================================
+
+Run C11
+-------
+
+C11 (commit d155887) changed three things against C10:
+
+- Each early pad register (``bist_done``, ``bist_fail``, ``irq``,
+  ``in_afull``) takes its clock from a buffer of its own beside it, fed by
+  a chain from the tree net nearest its target, as the macro clock pins
+  do. In C10 ``bist_done``'s clock pin hung on a net near the root at the
+  end of a long branch and saw 184 ps of clock slew at typical.
+- The SPI clock mux takes ``core_clk`` from the clock pad through a buffer
+  beside it, and the domain's delay cells may now number eight.
+- A slew margin of 40% (C10 left seven formatter pins at 2.584 ns against
+  2.507).
+
+The run took 19 minutes from synthesis to placement, 8 to the tree, 10 to
+global routing and 23 for detailed routing, which ended with 0 violations
+after antenna repair (94 diodes). Timed on its tree with the ``bist``
+constraints and placement parasitics, ``spi_miso`` still missed its
+strobe:
+
+.. code-block:: text
+
+   1.098    5.353 v u_pad_s08_core_clk/p2c (sg13g2_IOPadIn)
+   0.490    5.843 v clock_driver_test_feed_u_core_spi_domain_clk_chain_1/X (sg13g2_buf_8)
+   ...
+   0.417    6.843 v u_core/u_clock_reset/u_spi_clock_mux/u_cell/X (sg13g2_mux2_1)
+   0.288    7.130 v clock_driver_pad_spi_miso_chain_1/X (sg13g2_buf_8)
+   ...
+   0.057    7.879 ^ u_core/u_spi/_369__11367/Y (sg13g2_inv_1)
+   4.479   12.993 ^ u_pad_s09_spi_miso/pad (sg13g2_IOPadOut16mA)
+          -0.488   slack (VIOLATED)
+
+The mux stood in the middle of the die, 1,500 um from the pads, beside no
+register of its domain (the SPI logic sits in the north), so its clock ran
+1.5 ns up to the mux and 1.0 ns back to the pad. C11's GDS was made, but
+its tree was replaced by C12's before any sign-off but DRC had run on it.
+
+Run C12
+-------
+
+C12 starts from C11's placement and changes the clock plan only:
+
+- The SPI clock mux moves to the core's edge between the ``core_clk`` and
+  ``spi_sclk`` pads and takes ``core_clk`` from the pad. A chain carries
+  the domain's clock from there to where the mux stood, so the domain's
+  tree is unchanged, and the delay cells bring its registers back to the
+  core's mean (-0.03 ns after, 0.67 ns ahead before).
+- ``spi_miso``'s register takes its D input through repeaters (1,600 um
+  from the shift logic) and a delay cell on its clock, so that the half
+  period from the shift register and the strobe share the slack.
+- The early pad registers on ``core_clk`` move beside their pads, with
+  their other loads behind a buffer beside them, and take their clock
+  there as before. ``in_afull``, on the input link's clock, stays where it
+  is, since its domain's tree is local, and its path to the pad is sized up.
+
+The plan was tried on the tree five times, each from C11's placement, and
+judged at the tree with the ``bist`` constraints and placement parasitics:
+
+======================================  ========  =========  =========  ======  ========  ==========
+Tree                                     spi_miso  miso D     bist_fail  irq     bist_done  in_afull
+======================================  ========  =========  =========  ======  ========  ==========
+C11, mux fed from the pad                -0.488    +0.273     +0.610     ---     ---       -0.537
+1, mux beside the pads                   +1.152    -1.047     -0.619     ---     ---       -0.543
+2, D repeaters, pad branch split off     +1.152    +0.038     +0.599     ---     ---       -0.543
+3, early registers moved, delay cell     +0.491    +0.313     +1.214     +1.360  +0.983    -2.123
+4, in_afull left in place and sized      +0.491    +0.313     +1.201     +1.616  +1.559    -0.253
+5, repeaters on in_afull's net           +0.491    +0.313     +1.201     +1.616  +1.559    -0.670
+======================================  ========  =========  =========  ======  ========  ==========
+
+In tree 1 hold repair put two delay cells on ``bist_fail``'s Q ahead of its
+pad. In tree 3 the buffer for the moved ``in_afull`` register's other
+loads stood where the register had been, so its Q drove 0.3 pF, and its
+clock came 1.1 ns late over a chain from its domain's root. In tree 5 the
+legalizer moved the repeaters off their straight line across the macros.
+C12 keeps tree 4.
