@@ -66,7 +66,9 @@ First review
        +0.070 ns at the fast corner); chip clock tree, runs C8 and C9, where
        the core-side FIFO ports lead by about 1.0 ns and the link-side ports
        do not lead, since no tree net reaches them earlier (open); chip
-       hold passes at the fast corner in every mode, run C9
+       hold passes at the fast corner in every mode in run C9, and in run
+       C12 every hold item passes but two paths from the early
+       ``bist_done`` register (-0.033 ns, open)
    * - R6
      - ``acc + alpha * (src - acc)`` puts a subtract, a 9 x 8 multiply and
        an add in the loop, about 9 to 10 ns.
@@ -121,8 +123,10 @@ First review
      - Link and SPI budgets bind in ``func`` only; test-mode pins are timed
        against ``core_clk``.
      - ``signoff run --early`` in every mode; at the routed chip the
-       ``spi_miso`` strobe in ``bist`` misses by 2.05 ns (run C9), and run
-       C10 moves its register to the pad (open)
+       ``spi_miso`` strobe in ``bist`` missed by 2.05 ns (run C9) and 0.59
+       ns (C10, register at its pad), and passes in run C12 with the SPI
+       clock mux beside the clock pads; every test-mode pin strobe passes
+       there
    * - R14
      - The early macro clock cannot come from the chip's tree through the
        lane's single clock port.
@@ -133,13 +137,16 @@ First review
        lane's clk pin has a buffer of its own and arrives within 0.07 ns of
        its target and every setup item of the chip's sign-off passes;
        ``make flat-timing`` on C9: lane hold +0.249 ns at the fast corner,
-       lane setup -0.292 ns on a scan input that ``func`` does not select
-       (open, ``runs/chip_route_3.rst``)
+       lane setup -0.292 ns on a scan input that ``func`` does not select;
+       on C12, whose flat timing sets that input's setup false once every
+       ``SCE`` pin reads 0: lane setup +0.970 ns, lane hold +0.238 ns, lane
+       skew within 0.15 ns (``runs/chip_route_4.rst``)
    * - R15
      - Two segments per lane cannot balance eight chains at five lanes.
      - minor
      - Eight segments per lane.
-     - ``make scan-balance``: 1,092 to 1,098 flops a chain, runs C8 and C9
+     - ``make scan-balance``: 1,092 to 1,098 flops a chain, runs C8, C9
+       and C12
    * - R16
      - At five lanes the output link caps throughput below the lane rate.
      - minor

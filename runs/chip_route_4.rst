@@ -103,3 +103,67 @@ loads stood where the register had been, so its Q drove 0.3 pF, and its
 clock came 1.1 ns late over a chain from its domain's root. In tree 5 the
 legalizer moved the repeaters off their straight line across the macros.
 C12 keeps tree 4.
+
+The run went from the tree to GDS in 70 minutes on 8 threads. Global
+routing had no overflow, and its repair added 47 buffers and 35 hold
+buffers (``RSZ-0064``: not every hold check within the margin in the
+flow's mixed-corner view). The detailed router reached 0 violations in 35
+minutes, the GDS took seal ring and fill, and density passed. C12 has
+28,600 standard cells, 482,687 um2, 72.1% of the core with the macros.
+
+Sign-off of C12
+---------------
+
+``signoff run signoff/ingoda_chip.toml --only`` with every group but DRC,
+in 11 minutes on 6 cores, with C10's pending list
+(``runs/signoff_ingoda_chip_c12.txt``). 25 groups passed. Setup slack is
++0.266 ns over every mode and corner, the test-mode pin strobes included,
+and LVS passes 25 of 25. What failed:
+
+- slack, ``hold/*/fast``: -0.033 ns from the early ``bist_done`` register
+  into ``u_regs/spi_read_data[14]``, two endpoints and 0.057 ns in all.
+  The register's clock leaves the tree 0.68 ns before the capture
+  register's at the fast corner, and the data path through the buffer for
+  its other loads takes 0.57 ns. The early-register hold margin of 0.15 ns,
+  judged at placement, did not hold once routed.
+- clocks, ``slew/*/typ``: 209.23 ps at
+  ``u_span_fifo/g_read_sync[8].u_sync/stage1`` and one more pin. The tree
+  builder hung that register on a mid-level net of the input domain's
+  tree, a ``buf_16`` that drives six clock buffers and the register over
+  350 um. ``bist_done``'s pin, C10's worst, passes.
+- The pending rows for the ``spi_miso`` strobe and for signal slew, under
+  which nothing fails any more, and the record check, which compares with
+  C9's figures.
+
+==========================  ===========  ===========  ===========
+Item                         C9           C10          C12
+==========================  ===========  ===========  ===========
+output_setup/bist/slow       -2.047 ns    -0.587 ns    passes
+setup, worst of all modes    -2.047 ns    -0.587 ns    +0.266 ns
+hold, worst of all modes     -0.299 ns    +0.017 ns    -0.033 ns
+clock slew at typical        passes       183.99 ps    209.23 ps
+signal slew at slow          passes       2.584 ns     passes
+LVS                          25 of 25     25 of 25     25 of 25
+==========================  ===========  ===========  ===========
+
+Own checks on C12: ``make checks`` (utilization 55.82%, macro pins, scan
+balance with 1,092 to 1,098 flops a chain, the scan shift of four patterns
+through all eight chains with no mismatch, supply current) and ``make
+top-layer`` pass. ``make flat-timing`` with C12's and L7's sign-off
+parasitics passes setup in every session and fails on hold:
+
+=====  ======  =========  ========  ==========  =========  =========
+Mode   Corner  Setup WNS  Hold WNS  Lane setup  Lane hold  Lane skew
+=====  ======  =========  ========  ==========  =========  =========
+func   slow    0.196      -0.023    0.970       0.717      0.144
+func   fast    3.842      -0.057    5.493       0.238      0.065
+shift  slow    16.183     -0.023    17.942      0.717      -0.147
+shift  fast    18.570     -0.057    19.090      0.238      -0.058
+bist   slow    0.196      -0.023    0.970       0.479      -0.147
+bist   fast    2.825      -0.057    5.493       0.238      -0.058
+=====  ======  =========  ========  ==========  =========  =========
+
+The fast-corner misses are the ``bist_done`` path (-0.057 ns) and
+``u_in_link/word[8]`` into ``head[8]`` (-0.007 ns). At the slow corner an
+output FIFO write-data pin misses by 0.023 ns. Sign-off, which applies its
+own derate and the macros' views, passes the last two.
