@@ -167,3 +167,31 @@ The fast-corner misses are the ``bist_done`` path (-0.057 ns) and
 ``u_in_link/word[8]`` into ``head[8]`` (-0.007 ns). At the slow corner an
 output FIFO write-data pin misses by 0.023 ns. Sign-off, which applies its
 own derate and the macros' views, passes the last two.
+
+Post-route repair trial on C12 (C13)
+------------------------------------
+
+``flow/scripts/route_eco.tcl`` ran on a copy of C12's routed database, on
+8 threads, beside the flow. In the flow's own extraction and constraints
+it found 23 slew, 23 capacitance and 1 fanout violators and 1 hold miss.
+All but two of the electrical ones are board-facing pad nets (``out_data``,
+``out_valid``, ``out_clk_fwd``, ``spi_miso``, ``irq``, ``bist_done``,
+``bist_fail``, ``in_afull``), which the stage leaves alone and which
+sign-off does not judge. It put five buffers on ``u_core/core_rst_n`` and
+a delay cell in front of ``u_regs/spi_read_data[14]``'s D pin, and the
+router took every signal wire again to 0 violations:
+
+.. code-block:: text
+
+   route eco: before repair: slew 23, capacitance 23, fanout 1, hold 1
+   route eco: u_core/u_regs/spi_read_data[14]$_DFFE_PN0P_/D hold 0.074 ns, setup 4.897 ns
+   route eco: round 1, 6 new or resized cells, 8 nets changed, 27273 wires removed
+   worst slack max 0.118
+   worst slack min 0.002
+   route eco: after round 1: slew 23, capacitance 23, fanout 0, hold 0
+
+Because the pad nets still counted as misses, the stage ran a second round
+that changed nothing and rerouted every wire again (fixed since: a round
+that changes no cell now ends without routing, not yet run). The trial's
+database has had no sign-off, and the finish stage does not read it, so
+C12 stays the chip's layout.
