@@ -191,7 +191,34 @@ router took every signal wire again to 0 violations:
    route eco: after round 1: slew 23, capacitance 23, fanout 0, hold 0
 
 Because the pad nets still counted as misses, the stage ran a second round
-that changed nothing and rerouted every wire again (fixed since: a round
-that changes no cell now ends without routing, not yet run). The trial's
+that changed nothing and rerouted every wire again, and that reroute alone
+took the flow's hold figure back to -0.002 ns (``after round 2: slew 23,
+capacitance 23, fanout 0, hold 1``), after 3,900 s in all. A round that
+changes no cell now ends without routing, which has not run yet. A full
+reroute moves hold by a few ps either way, so the stage cannot close hold
+misses this small until it can keep the wires of untouched nets. The trial's
 database has had no sign-off, and the finish stage does not read it, so
 C12 stays the chip's layout.
+
+DRC
+---
+
+C11's GDS went through ``signoff run --only drc`` in a checkout of its
+own (``runs/signoff_ingoda_chip_c11_drc.txt``), in 2 h 27 min. The fill
+rules that failed on C9 (``M2Fil.b`` to ``M5Fil.b``, 149 pairs) pass, so
+the fill script's fix of commit 99b5c0d holds. The check fails on one
+rule, ``metal1_pin_Offgrid``, with 4,096 markers, the deck's cap. We
+placed every marker against the chip's GDS, and all lie inside the four
+lanes' attribute SRAMs, on pin shapes of the kit's ``RM_IHPSG13_1P_BLDRV``
+that sit 1 nm off the grid. The chip's DRC takes the kit's cells as black
+boxes at the top, but it checks inside the lane's GDS, and the lane's own
+DRC takes the same SRAM as a black box and passes.
+
+C12's DRC started at the same time as its other sign-off and had not
+finished when this record was written. Of its finished decks, the
+back-end deck shows no off-grid marker and no fill-spacing marker, and one
+extra deck shows 207 ``M2.d``, 55 ``M3.d`` and 6 ``M4.d`` metal-area
+markers, every one inside the lanes, as C8's decks did. C11 showed none of
+those. The two runs place the same lane GDS, so the difference must come
+from how each chip GDS holds the lane's cells. The flow's GDS merge keeps
+cells of shared names twice, and it is the first suspect. Not checked yet.

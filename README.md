@@ -9,47 +9,47 @@ engine. It is a full chip in IHP SG13G2 at 117.5 MHz: a 72-pad ring, four
 compositing lanes hardened as one partition (`ingoda_lane`), eight SRAMs,
 SPI control, scan and memory BIST.
 
-![Chip after routing (run C10)](runs/ingoda_chip_final.png)
+![Chip after routing (run C12)](runs/ingoda_chip_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit aac7c90
-(doc/spec.rst, "RTL freeze and outline"). The compositing lane is **signed off**:
-`signoff run signoff/ingoda_lane.toml` gave SIGNOFF PASS on commit 83e22bc
-with the layout of run L6, whose views are byte-identical to run L5's
-(`runs/signoff_ingoda_lane.txt`). The chip's third pass, run C9 (flow of
-commit 3cec672, `runs/chip_route_3.rst`), reached GDS with seal ring and
-fill. Its sign-off (`signoff run signoff/ingoda_chip.toml --record`,
-`runs/signoff_ingoda_chip_c9.txt`) passed every group but slack (two
-test-mode misses), routing (the bond pads, a `tool:` row) and DRC, which
-failed on fill spacing alone (149 pairs of fill shapes under 0.42 um,
-from our fill script, fixed since on clips but not yet judged by a DRC
-run); electrical and clocks failed only on C8's pending rows, under which
-nothing failed any more, and those rows were removed. Run C10 (flow of commit fdb03fc, the
-layout now in `build/`, picture above) changes only the clock-tree stage.
-Its sign-off without DRC, bench, coverage and mutants (SIGNOFF FAIL, as
-it started with C9's pending list; `runs/signoff_ingoda_chip_c10.txt`)
-fixed C9's `out_pause` hold and the macro-pin check and brought the
-`spi_miso` miss from 2.05 to 0.59 ns, and showed two new slew misses. Bench, coverage and mutant figures
-are from commit 76f7fa5, whose RTL is that of aac7c90, and the bench,
-coverage and mutants passed again in run C9's sign-off.
+(doc/spec.rst, "RTL freeze and outline"). The compositing lane is **signed
+off**: `signoff run signoff/ingoda_lane.toml` gave SIGNOFF PASS on commit
+d155887 with the layout of run L7, rebuilt from the scripts of L5 and L6
+with the same figures (`runs/signoff_ingoda_lane.txt`). The chip's fourth
+pass, run C12 (flow of commit 03de2fb, `runs/chip_route_4.rst`, the layout
+in `build/` and in the picture above), reached GDS with seal ring and fill.
+Its sign-off without DRC (`runs/signoff_ingoda_chip_c12.txt`) passes setup
+in every mode and corner (+0.266 ns), with the `spi_miso` strobe that C9
+and C10 missed, and passes LVS, electrical, equivalence, the RTL
+comparison, crossings, gate-level simulation, IR drop, power, bench,
+coverage and mutants. It misses hold by 0.033 ns on two paths from the
+early `bist_done` register at the fast corner and clock slew at typical on
+two pins (209 ps), and its record check still holds C9's figures. C12's DRC had not finished
+when these figures were written. The DRC of run C11, the same flow but
+for the clock plan, passed the fill rules that C9 failed and failed on
+4,096 off-grid pin markers inside the lanes' attribute SRAMs
+(`runs/signoff_ingoda_chip_c11_drc.txt`).
 
 ## Targets
 
+Figures from commit 03de2fb (run C12) unless the row names another run.
+
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | lane +0.101 ns (all modes); chip: every register-to-register setup item passes in every mode and corner; the `spi_miso` output misses the tester strobe in `bist` by 0.587 ns | sign-off, runs L6 and C10 |
-| Hold at slow and fast | 0 | lane +0.070 ns (fast); chip: every hold item passes | sign-off, runs L6 and C10 |
+| Core clock, slow corner | 8.51 ns | lane +0.101 ns (all modes); chip +0.266 ns in every mode, test-mode pin strobes included | sign-off, runs L7 and C12 |
+| Hold at slow and fast | 0 | lane +0.070 ns (fast); chip -0.033 ns at the fast corner on two paths from the early `bist_done` register, every other hold item passes | sign-off, runs L7 and C12 |
 | Cycles per run, 16 objects | 4.0 | 4.000 | bench `workload` |
 | Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
 | Edge latency | 21 cycles | 21 at the pins, an upper bound that holds 3 cycles of output-link wait; 18 in the pipeline (`make latency`) | bench `latency` |
 | Memory test cycles | 12,000 | 5,130 | bench `bist` |
-| Mutants | 85% and 70% | chip 26 of 30, 20 of 20; lane 27 of 30, 16 of 20 | `signoff run --only mutants`, run L5 |
-| Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | `signoff run --only coverage`, run L5 |
+| Mutants | 85% and 70% | chip 26 of 30 (86.7%), 20 of 20; lane 27 of 30, 16 of 20 | sign-off, runs C12 and L7 |
+| Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | sign-off, runs C12 and L7 |
 | Starting utilization | 56% | 56.02% (floorplan check) and 55.82% (`make utilization`, which counts tie cells as synthesized) | doc/floorplan.rst |
-| Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane) | doc/spec.rst, `scripts/count_cells.py` |
-| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip passes its 2% | sign-off, runs L5 and C10 |
-| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C10 |
-| DRC, LVS, antennas | clean | lane clean; chip antennas pass and routing has 0 violations (C10), LVS passes (C9 and C10, 25 of 25); chip DRC fails only on fill spacing, 149 pairs (C9; the fix is in C10's GDS, which no DRC has judged) | runs L6, C9 and C10 |
-| Gate-level simulation | passes | lane and chip pass (24 of 24 items) | sign-off, runs L6 and C10 |
+| Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane, synthesized); 28,600 at the chip level once routed | doc/spec.rst, `scripts/count_cells.py`, run C12 |
+| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip 0.91% (VDD), 0.93% (VSS) | sign-off, runs L7 and C12 |
+| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C12 |
+| DRC, LVS, antennas | clean | lane clean; chip antennas pass, routing 0 violations, LVS 25 of 25 (C12); chip DRC (C11) passes the fill rules and fails on 4,096 off-grid pin markers inside the lanes' SRAMs, and C12's unfinished DRC shows 268 metal-area markers inside the lanes | runs L7, C11 and C12 |
+| Gate-level simulation | passes | lane and chip pass (24 of 24 items) | sign-off, runs L7 and C12 |
 
 ## Closed and open
 
@@ -66,48 +66,53 @@ Closed:
   the lane, and its sign-off in `func`, `shift` and `bist` at the slow,
   typical and fast corners: timing, electrical, clocks, DRC, LVS,
   antennas, IR drop, power, equivalence and the RTL comparison pass.
-- The chip to GDS with seal ring and fill (runs C9 and C10), and its
-  sign-off in every mode and corner on C9 for every group but DRC, with
-  LVS, equivalence, the RTL comparison, crossings, gate-level simulation,
-  IR drop, power, capacitance and the clock tree's slew and port skew
-  passing there.
+- The chip to GDS with seal ring and fill, from a clean build directory
+  with `make layout` (run C12, every chip stage on 8 threads and every lane
+  stage on 6, pinned in the Makefile). Its clock plan puts the SPI test
+  clock mux beside the clock pads and the early pad registers beside
+  their pads, which closed the test-mode pin strobes (`spi_miso` from
+  -0.587 ns in C10 to a pass) and C10's signal slew and `bist_done` clock
+  slew misses.
 - Own checks, each seen failing on its bad input: floorplan, starting
   utilization, macro pins, scan balance, scan shift, supply current,
   four-state reset simulation, internal latency, flat timing, the chip's
-  density fill and the top-layer check (`doc/checks.rst`). On C10 macro
-  pins, scan balance, scan shift (counting shift cycles, so that the
-  falling-edge `spi_miso` flop in chain 0 takes none), top layer, supply
-  current and utilization pass; flat timing fails (see below).
+  density fill and the top-layer check (`doc/checks.rst`). On C12 macro
+  pins, scan balance, scan shift, top layer, supply current and
+  utilization pass; flat timing fails on hold (below).
 
 Open (see `signoff/pending`, `runs/` and the verification plan):
-- The chip's sign-off (run C10): the `spi_miso` strobe in `bist` (-0.587
-  ns: the falling-edge clock pad, the core tree up to the SPI clock mux and
-  4.5 ns in the pad's 10 pF leave no room in one period); clock slew of
-  184 ps at typical on the early `bist_done` register and one more pin;
-  signal slew of 2.584 ns against 2.507 on seven pins in the formatter; the
-  bond pads above Metal5 (a `tool:` row, with `make top-layer` standing
-  in, which passes). The two slew misses are new in C10, whose tree was
-  built on 6 threads against C9's 8; C9 passed both.
-- Chip DRC: C9's run (2 h 40 min) failed on fill spacing only (49, 86,
-  12 and 2 pairs on Metal2 to Metal5). The fill script drops such pairs
-  since commit 99b5c0d, shown on clips; C10's GDS has the fix but has not
-  been through DRC, so the four rules are pending rows.
-- `make flat-timing` fails on C10: the `spi_miso` strobe as above, and
-  -0.003 ns from `in_data[6]` into a lane 0 flop's scan input, which the
-  timer checks although `func` holds `scan_en` at 0.
-- The post-route ECO (`make ingoda_chip-eco`) is a trial beside the flow:
-  on C7 it made the electrical misses worse (`runs/chip_route_2.rst`), so
-  the last misses are not yet repaired on the routed database.
-- The chip's stage stamps are older than its settings, since C9's global
-  route and C10 ran on the ORFS targets directly, so `make` will run every
-  chip stage again.
+- The chip's sign-off (run C12): hold at the fast corner, -0.033 ns from
+  the early `bist_done` register into `u_regs/spi_read_data[14]` and one
+  more endpoint; clock slew of 209 ps at typical on a span FIFO
+  synchronizer that the tree builder hung on a mid-level net of the input
+  domain's tree, and on one more pin; the bond pads above Metal5 (a
+  `tool:` row, with `make top-layer` standing in, which passes); the
+  record check, whose figures are still C9's until a complete run with
+  `--record` is made on the final layout.
+- Chip DRC: C11's complete run fails only on `metal1_pin_Offgrid`, all
+  markers on the kit's SRAM pin shapes inside the lanes, which the chip's
+  DRC checks through the lane's GDS; C12's run was not complete, and its
+  finished decks show `M2.d`, `M3.d` and `M4.d` markers inside the lanes
+  instead. The lane's own DRC passes. The cause of both is not yet known
+  (the flow's GDS merge, which holds cells of shared names twice, is the
+  first suspect). Pending rows in `signoff/pending`.
+- `make flat-timing` on C12 passes setup in every session (func slow
+  +0.196 ns) and fails on hold: the same `bist_done` path (-0.057 ns at the
+  fast corner), `u_in_link/word[8]` into `head[8]` (-0.007 ns, fast) and an
+  output FIFO write-data pin (-0.023 ns, slow). Sign-off passes the last
+  two.
+- The post-route repair (`make ingoda_chip-eco`, `flow/scripts/route_eco.tcl`)
+  repairs a bad copy of the lane, but `make eco-bad` fails its 30 ps slack
+  tolerance (32 ps), and the stage is not chained into the chip's flow.
+  A trial on C12 (run C13) mended the hold miss in the flow's own view in
+  its first round; see the record for how far it got.
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
   lane count"); LANES stays at 4 because three lanes miss the throughput.
 - Four surviving chip mutants without a test (listed in the verification
   plan).
-- The output FIFO's read-port clock pins lag the out_clk registers (2.35
-  ns against a target of 0.64 ns) and the span FIFO's write-port pins sit
-  at the in_clk mean: no tree net reaches them earlier (runs C8 to C10).
+- The output FIFO's read-port clock pins lag the out_clk registers and the
+  span FIFO's write-port pins sit at the in_clk mean: no tree net reaches
+  them earlier (runs C8 to C12).
 
 ## Build and test
 
