@@ -105,7 +105,10 @@ Open (see `signoff/pending`, `runs/` and the verification plan):
   repairs a bad copy of the lane, but `make eco-bad` fails its 30 ps slack
   tolerance (32 ps), and the stage is not chained into the chip's flow.
   A trial on C12 (run C13) mended the hold miss in the flow's own view in
-  its first round; see the record for how far it got.
+  its first round (+0.002 ns), but a second round that changed nothing
+  rerouted every wire and left -0.002 ns, and the trial has had no
+  sign-off. `make signoff` runs `make eco-bad` among the bad cases, so it
+  fails there too.
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
   lane count"); LANES stays at 4 because three lanes miss the throughput.
 - Four surviving chip mutants without a test (listed in the verification
