@@ -518,6 +518,23 @@ bist    slow    -0.609     0.125     0.829       0.393
 bist    fast    2.756      0.000     3.841       0.244
 ======  ======  =========  ========  ==========  =========
 
+On run C12 (C12's and L7's sign-off parasitics), with the ``SCD`` setup
+checks set false in ``func`` and ``bist`` as described above, setup passes
+in every session and the check fails on hold. The ``bist_done`` path that
+sign-off reports misses by 0.057 ns at the fast corner, and two paths that
+sign-off passes miss by 0.007 ns (fast) and 0.023 ns (slow):
+
+======  ======  =========  ========  ==========  =========
+Mode    Corner  Setup WNS  Hold WNS  Lane setup  Lane hold
+======  ======  =========  ========  ==========  =========
+func    slow    0.196      -0.023    0.970       0.717
+func    fast    3.842      -0.057    5.493       0.238
+shift   slow    16.183     -0.023    17.942      0.717
+shift   fast    18.570     -0.057    19.090      0.238
+bist    slow    0.196      -0.023    0.970       0.479
+bist    fast    2.825      -0.057    5.493       0.238
+======  ======  =========  ========  ==========  =========
+
 Top routing layer
 -----------------
 
