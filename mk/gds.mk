@@ -27,3 +27,23 @@ ingoda_chip-gds-bad:
 	$(GDS_PYTHON) flow/scripts/gds_density.py $(GDS_WORK)/density_bad.gds > $(GDS_WORK)/density_bad.log 2>&1; \
 	  $(call expect_failures,$(GDS_WORK)/density_bad.log,$(BAD_GDS).expected)
 	@echo "gds_density fails on $(BAD_GDS) as expected"
+
+# The lane in the chip's GDS: the copy that the merge put there equals the
+# lane's own GDS, which the lane's sign-off judged
+.PHONY: lane-in-chip lane-in-chip-bad
+OWN_CHECK_TARGETS += lane-in-chip
+OWN_BAD_TARGETS += lane-in-chip-bad
+BAD_LANE_GDS := tests/cases/gds/lane_bad
+LANE_GDS := $(LANE_RESULTS)/6_final.gds
+
+lane-in-chip:
+	mkdir -p $(GDS_WORK)
+	$(GDS_PYTHON) scripts/lane_in_chip.py $(CHIP_GDS_DIR)/ingoda_chip.gds $(LANE_GDS) > $(GDS_WORK)/lane_in_chip.log 2>&1; \
+	  status=$$?; grep -v '^Warning' $(GDS_WORK)/lane_in_chip.log; exit $$status
+
+lane-in-chip-bad:
+	mkdir -p $(GDS_WORK)
+	$(GDS_PYTHON) $(BAD_LANE_GDS).py $(LANE_GDS) $(GDS_WORK)/lane_bad.gds
+	$(GDS_PYTHON) scripts/lane_in_chip.py $(CHIP_GDS_DIR)/ingoda_chip.gds $(GDS_WORK)/lane_bad.gds > $(GDS_WORK)/lane_in_chip_bad.log 2>&1; \
+	  $(call expect_failures,$(GDS_WORK)/lane_in_chip_bad.log,$(BAD_LANE_GDS).expected)
+	@echo "lane_in_chip fails on $(BAD_LANE_GDS) as expected"
