@@ -347,8 +347,8 @@ lane's SPEF once for every lane instance (``read_spef -path``). The SDC
 goes first because OpenSTA times a ``set_load`` given after ``read_spef``
 wrongly until the SPEF is read again. Reading a SPEF a second time is no
 cure, since two reads with no timing update between them double every
-capacitance of the SPEF. We saw the lane's blend path lose 2.1 ns that
-way.
+capacitance of the SPEF. The lane's blend path lost 2.1 ns that
+way in a trial.
 
 Each mode runs at both corners, and each of the six runs is an ``sta``
 session of its own with one corner's Liberty of the cells, SRAMs and pads:
@@ -460,7 +460,7 @@ Case                                   Expected failure
 Results
 ~~~~~~~
 
-We ran ``make flat-timing`` on the routed chip of run C7 and the signed-off
+``make flat-timing`` ran on the routed chip of run C7 and the signed-off
 lane of run L5, with the parasitics that signoff extracted for each corner.
 The SPEFs annotate 99.93% of the drivers, every instance links, and the
 check fails. Slack and skew are in ns.
@@ -567,7 +567,7 @@ Supply ports are not judged, since the grid and the ring use the top
 metals by design. Pins of the pad cells and bond pads are metal drawn in
 the cells, not routing, and are not checked either.
 
-We ran ``make top-layer`` on ``6_final.odb`` of the chip's run C7, and
+``make top-layer`` ran on ``6_final.odb`` of the chip's run C7, and
 the check passes. The lane's ``6_final.odb`` of run L5 passes too
 (``LEVEL=ingoda_lane``), and the chip's ``6_final.def`` gives the same
 figures as its database. The 510,224 wire shapes of the chip agree with a

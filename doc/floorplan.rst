@@ -70,9 +70,9 @@ Total                                                  2,198,581
 Core at 56%                                            3,926,038
 =====================================  ==============  ==============
 
-We round the core to 1981.44 um (4,128 sites) by 524 rows (1980.72 um),
+The core is rounded to 1981.44 um (4,128 sites) by 524 rows (1980.72 um),
 which gives 56.02% (`make check-floorplan-ingoda_chip` prints it). Around
-it we need the seal ring and bond pads (140 um), the pads (180 um) and the
+it lie the seal ring and bond pads (140 um), the pads (180 um) and the
 core ring, so the core starts 361.44 um in from the die's west edge and
 362.88 um (a row boundary) from the south edge. The die is 2704.80 um
 square, a multiple of both the 0.48 um and the 0.42 um track pitch, which
@@ -264,6 +264,13 @@ library's fanout limit) with a buffer every 100 um. Once the tree stands,
 ``flow/scripts/chip_clocks.tcl`` reworks it in this order, and timing is
 repaired only afterwards:
 
+- A register that the tree builder hung on a branch, a net that also
+  drives the next level's buffers, moves to the nearest leaf below that
+  net that has room for a load and lies within 150 um. In run C12 the
+  span FIFO's ``g_read_sync[8]`` first stage sat so, 330 um from its
+  ``buf_16`` among five leaf buffers, and saw 209 ps of clock slew at
+  typical against the limit of 150. In run C14 15 of 22 such registers
+  moved; the other 7 had no leaf with room within reach.
 - Every macro clock port gets a buffer of its own beside it, fed from the
   tree net whose arrival brings the port to its target at the slow corner:
   1.0 ns ahead of the mean of the registers on its clock for a FIFO port,
@@ -276,9 +283,12 @@ repaired only afterwards:
   tester and the host strobe these pins at the next edge and the pad's
   10 pF load takes most of the period. The three on ``core_clk`` move to
   the core's edge beside their pads with the buffers between them and the
-  pad. Their other loads go behind a buffer of their own there, so that
-  hold repair delays those loads and not the pad, and their D inputs come
-  through repeaters. Each takes its clock from a buffer beside it, fed
+  pad. Their other loads go behind a delay cell and a buffer of their own
+  there, so that those loads, on the normal tree, do not race the early
+  launch, and their D inputs come through repeaters. With a buffer alone,
+  ``bist_done`` missed hold into the register file by 0.033 ns at the fast
+  corner in run C12's sign-off, where the flow's estimate after the tree
+  had read +0.256 ns. Each takes its clock from a buffer beside it, fed
   like a macro port, which brings them within 0.8 ns of that target (run
   C12).
   ``in_afull``'s register, on the input link's clock, stays where it is,
@@ -352,7 +362,7 @@ Metal fill keeps 0.42 um from every drawn shape and pin of its layer
 (MFil.c), at any depth of the hierarchy, and 3.05 um on the top metals
 (TM1Fil.c). It also goes over the standard cells, the lanes and, on Metal5 and
 above, the SRAMs, because only device layers must stay off a cell. On the
-layers they draw (Metal1 to Metal4) the SRAMs count as solid, which spares us
+layers they draw (Metal1 to Metal4) the SRAMs count as solid, which spares
 flattening their arrays, whose density is already 37 to 47%. Each layer gets
 up to three passes:
 
@@ -380,7 +390,7 @@ Note that KLayout's fill tool cuts a free polygon at every neck narrower than
 one fill shape and then picks a grid for each part on its own. Two parts that
 face each other across such a neck can get shapes closer than the gap, down
 to 0.015 um in run C9, which the PDK's extra rules flag as MnFil.b (0.42 um
-between fill shapes). After every pass we drop one shape of each pair that is
+between fill shapes). After every pass the script drops one shape of each pair that is
 closer than the pass's gap, and the next pass keeps its gap from the shapes
 that stay. On run C9 this took out 149 pairs (49 on Metal2, 86 on Metal3, 12
 on Metal4 and 2 on Metal5) and moved no density figure by more than 0.02
@@ -390,7 +400,7 @@ Activ and GatPoly fill come as one tile on a 5 um grid: a 3.4 um Activ
 square under a 4.0 x 3.8 um GatPoly square, which overlaps it by at least
 0.2 um (GFil.j asks 0.18 um). The PDK's own filler also lays GatPoly fill
 across Activ fill, and Magic's technology file puts the two fill layers on
-separate planes, where they form no device. We cover the whole square because the cells hold GatPoly
+separate planes, where they form no device. The GatPoly square covers the whole tile because the cells hold GatPoly
 at only 10% of the die against the 15% it needs. The tile keeps 1.1 um
 from every cell outline and from every device shape of the top cell (AFil.c,
 AFil.d, GFil.d, GFil.e), so it lands only where there is no cell at all: the
@@ -477,8 +487,8 @@ Pad.fR, Metal2 to TM2       581, 72 on each of      the kit's bond pad against i
                             Metal3 to TM1, 105      I/O cell
 ==========================  ======================  ==================================
 
-The fill markers are gone with the change described above. We ran the
-extra rules on 16 um clips around 19 of run C9's pairs. They flag every
+The fill markers are gone with the change described above. The
+extra rules ran on 16 um clips around 19 of run C9's pairs. They flag every
 place in the old ``ingoda_chip.gds`` and none in the new one, nor in
 ``6_final.gds``.
 
@@ -488,12 +498,12 @@ passes. For example the Metal3 wire at (1163.91, 1394.72) in lane 0 makes
 0.146 um2 with its pad. The sign-off checks its own copy of the GDS, in which
 the lanes lack their via cuts and some of their via pads and wires, and the
 stubs left there break the 0.144 um2 minimum. On clips of that copy from run
-C9 the area rules flag all 18 of run C8's places we tried, and on clips of
+C9 the area rules flag all 18 of run C8's places that were tried, and on clips of
 ``ingoda_chip.gds`` none. Fill cannot cause them, because it sits on
 datatype 22 and the area rules read datatype 0. Note that the GDS merge holds
 the shapes of the standard cells and via cells twice (5,861 duplicates in
 all). The merged geometry is the same either way, and the copy drops single
-lane wires as well as doubled pads, so we leave the duplicates in place.
+lane wires as well as doubled pads, so the duplicates stay in place.
 
 Pad.fR is a recommended rule and asks for 7 um of metal from the bond pad's
 dfpad square into the I/O cell. The kit's I/O cells bring their pad pin out as
@@ -505,7 +515,7 @@ kit's bond pad against its I/O cell and does not count them. The pads could
 meet the rule if ``flow/scripts/chip_pads.tcl`` placed the bond pads at least
 4 um further out (``-offset`` of -74 um or less) and a 70 um wide strip on
 each metal joined every bond pad to its pin. The band outside the pads has
-room for it, but we keep the platform's placement.
+room for it, but the platform's placement stays.
 
 Checks
 ------

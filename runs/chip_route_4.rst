@@ -207,8 +207,8 @@ C11's GDS went through ``signoff run --only drc`` in a checkout of its
 own (``runs/signoff_ingoda_chip_c11_drc.txt``), in 2 h 27 min. The fill
 rules that failed on C9 (``M2Fil.b`` to ``M5Fil.b``, 149 pairs) pass, so
 the fill script's fix of commit 99b5c0d holds. The check fails on one
-rule, ``metal1_pin_Offgrid``, with 4,096 markers, the deck's cap. We
-placed every marker against the chip's GDS, and all lie inside the four
+rule, ``metal1_pin_Offgrid``, with 4,096 markers, the deck's cap. Set
+against the chip's GDS, every marker lies inside the four
 lanes' attribute SRAMs, on pin shapes of the kit's ``RM_IHPSG13_1P_BLDRV``
 that sit 1 nm off the grid. The chip's DRC takes the kit's cells as black
 boxes at the top, but it checks inside the lane's GDS, and the lane's own

@@ -8,7 +8,7 @@ it: in ``bist`` mode runs of four or more layers never finished
 ("output stalled with 499 records outstanding" in the workload). The
 gates now open on ``test_mode`` and ``scan_en`` together (commit aac7c90),
 and every bench run passes. The lane's synthesized count rose by 220
-cells (9,098 against 8,878); we have not traced where they went.
+cells (9,098 against 8,878); where they went has not been traced.
 
 The floorplan check then learned to hold every supply pin to its net, and
 on the placed lane it failed at once:
@@ -40,8 +40,8 @@ The chip's worst core_clk path is now the output FIFO's macro read into
 its read-data register (6.92 ns of 7.91 ns), which the planned macro
 clock lead will shorten. The forwarded-clock outputs remain the only
 negative group, for the reason given in run C4: with ideal clocks the
-forwarded clock's own pad is not counted. To size that, we read the
-forwarded clock's own arcs on this database at the slow corner
+forwarded clock's own pad is not counted. To size that, the
+forwarded clock's own arcs on this database at the slow corner were read
 (``report_dcalc``): the forwarding mux, S to X, 1.18 ns into the pad's
 input, and the 30 mA pad, c2p to pad, 4.24 ns at 10 pF. With that 5.42 ns
 given to ``out_clk_fwd`` as its source latency in a scratch session (not
