@@ -347,8 +347,8 @@ lane's SPEF once for every lane instance (``read_spef -path``). The SDC
 goes first because OpenSTA times a ``set_load`` given after ``read_spef``
 wrongly until the SPEF is read again. Reading a SPEF a second time is no
 cure, since two reads with no timing update between them double every
-capacitance of the SPEF. The lane's blend path lost 2.1 ns that
-way in a trial.
+capacitance of the SPEF. The lane's blend path lost 2.1 ns that way in
+one trial.
 
 Each mode runs at both corners, and each of the six runs is an ``sta``
 session of its own with one corner's Liberty of the cells, SRAMs and pads:

@@ -70,9 +70,9 @@ Total                                                  2,198,581
 Core at 56%                                            3,926,038
 =====================================  ==============  ==============
 
-The core is rounded to 1981.44 um (4,128 sites) by 524 rows (1980.72 um),
+We round the core to 1981.44 um (4,128 sites) by 524 rows (1980.72 um),
 which gives 56.02% (`make check-floorplan-ingoda_chip` prints it). Around
-it lie the seal ring and bond pads (140 um), the pads (180 um) and the
+it we need the seal ring and bond pads (140 um), the pads (180 um) and the
 core ring, so the core starts 361.44 um in from the die's west edge and
 362.88 um (a row boundary) from the south edge. The die is 2704.80 um
 square, a multiple of both the 0.48 um and the 0.42 um track pitch, which
@@ -362,7 +362,7 @@ Metal fill keeps 0.42 um from every drawn shape and pin of its layer
 (MFil.c), at any depth of the hierarchy, and 3.05 um on the top metals
 (TM1Fil.c). It also goes over the standard cells, the lanes and, on Metal5 and
 above, the SRAMs, because only device layers must stay off a cell. On the
-layers they draw (Metal1 to Metal4) the SRAMs count as solid, which spares
+layers they draw (Metal1 to Metal4) the SRAMs count as solid, which spares us
 flattening their arrays, whose density is already 37 to 47%. Each layer gets
 up to three passes:
 
@@ -390,7 +390,7 @@ Note that KLayout's fill tool cuts a free polygon at every neck narrower than
 one fill shape and then picks a grid for each part on its own. Two parts that
 face each other across such a neck can get shapes closer than the gap, down
 to 0.015 um in run C9, which the PDK's extra rules flag as MnFil.b (0.42 um
-between fill shapes). After every pass the script drops one shape of each pair that is
+between fill shapes). After every pass we drop one shape of each pair that is
 closer than the pass's gap, and the next pass keeps its gap from the shapes
 that stay. On run C9 this took out 149 pairs (49 on Metal2, 86 on Metal3, 12
 on Metal4 and 2 on Metal5) and moved no density figure by more than 0.02
@@ -400,7 +400,7 @@ Activ and GatPoly fill come as one tile on a 5 um grid: a 3.4 um Activ
 square under a 4.0 x 3.8 um GatPoly square, which overlaps it by at least
 0.2 um (GFil.j asks 0.18 um). The PDK's own filler also lays GatPoly fill
 across Activ fill, and Magic's technology file puts the two fill layers on
-separate planes, where they form no device. The GatPoly square covers the whole tile because the cells hold GatPoly
+separate planes, where they form no device. We cover the whole square because the cells hold GatPoly
 at only 10% of the die against the 15% it needs. The tile keeps 1.1 um
 from every cell outline and from every device shape of the top cell (AFil.c,
 AFil.d, GFil.d, GFil.e), so it lands only where there is no cell at all: the
@@ -503,7 +503,7 @@ C9 the area rules flag all 18 of run C8's places that were tried, and on clips o
 datatype 22 and the area rules read datatype 0. Note that the GDS merge holds
 the shapes of the standard cells and via cells twice (5,861 duplicates in
 all). The merged geometry is the same either way, and the copy drops single
-lane wires as well as doubled pads, so the duplicates stay in place.
+lane wires as well as doubled pads, so we leave the duplicates in place.
 
 Pad.fR is a recommended rule and asks for 7 um of metal from the bond pad's
 dfpad square into the I/O cell. The kit's I/O cells bring their pad pin out as
@@ -515,7 +515,7 @@ kit's bond pad against its I/O cell and does not count them. The pads could
 meet the rule if ``flow/scripts/chip_pads.tcl`` placed the bond pads at least
 4 um further out (``-offset`` of -74 um or less) and a 70 um wide strip on
 each metal joined every bond pad to its pin. The band outside the pads has
-room for it, but the platform's placement stays.
+room for it, but we keep the platform's placement.
 
 Checks
 ------

@@ -295,8 +295,8 @@ lane, so four lanes give one run every four cycles, provided that a lane
 starts its next run in the cycle after the last blend of the current one.
 Each run of this case also needs one new span (two edges), and a span
 packet of three link words takes 30 ns, 3.5 core cycles. The output link
-carries a record every 30 ns. The target of one run every four
-cycles is read as sixteen ungrouped objects. A run of sixteen layers with k group
+carries a record every 30 ns. We read the target of one run every four
+cycles as sixteen ungrouped objects. A run of sixteen layers with k group
 closes takes (16 + 2k) / LANES cycles, and the grouped throughput run
 reports its own figure.
 
@@ -439,8 +439,8 @@ gave these counts (RTL of commit aac7c90):
 
 No lane count reaches 30,000, and three lanes would come nearest. Three
 lanes, however, give one run every 16 / 3 = 5.3 cycles for sixteen
-ungrouped objects, against the required one run every four cycles. The
-design therefore keeps ``LANES = 4``, the smallest count that meets the
+ungrouped objects, against the required one run every four cycles. We
+therefore keep ``LANES = 4``, the smallest count that meets the
 throughput, and the chip is about 1.9 times the planned size. The lane
 (9,098 cells against an estimate of 4,300) owes most of its size to the
 blend stage's eleven 8 x 8 multipliers and five stack levels, and the chip

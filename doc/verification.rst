@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-Ingoda-RIP is verified at its pins. One SystemVerilog testbench drives the
+We verify Ingoda-RIP at its pins. One SystemVerilog testbench drives the
 input link, the SPI port, the resets and the mode pins of ``ingoda_chip``,
 plays the print engine on the output link, and checks every record, every
 register read and the status pins against a reference model. Both were
@@ -217,7 +217,7 @@ start against ``core_clk`` jitters by up to an ``out_clk`` cycle. The
 window starts at the record of x = 512 and ends at the record of x = 7,424,
 leaving out the first and last 32 runs of the scanline, which have fewer
 layers. Because every expected record carries the number of runs merged
-into it, runs are counted before merging, and the figure stays right even
+into it, we count runs before merging, and the figure stays right even
 where neighbours merge (as they do in the grouped run, whose objects
 repeat every 32 spans).
 

@@ -35,8 +35,8 @@ With ideal clocks the forwarded clock arrives at its pin at time zero,
 although it passes its own 30 mA pad (about 4.7 ns at 10 pF, like
 ``out_data``) and the forwarding mux. The data's pad delay is therefore
 counted and the clock's is not. This group can only be judged with the
-clock tree built and clocks propagated, which the next stage does; the
-forwarded clock's latency was not modelled by hand. The flop that drives
+clock tree built and clocks propagated, which the next stage does; we did
+not model the forwarded clock's latency by hand. The flop that drives
 ``out_valid`` also drives its pad with no buffer (1.0 ns clock-to-output
 into the pad's input), which repair after the clock tree should size.
 

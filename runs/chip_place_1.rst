@@ -3,7 +3,7 @@ C1: first chip placement
 
 The chip level synthesized to 23,650 cells and 399,946 um2 with the lanes
 as black boxes. With four lanes and eight SRAMs that is 2,245,065 um2, so
-56% starting utilization needs a core of 4,009,045 um2. It was rounded to
+56% starting utilization needs a core of 4,009,045 um2. We rounded it to
 2002.56 x 2003.40 um (55.96%) on a 2724.96 um square die (doc/floorplan.rst).
 The floorplan check passed: sandwiches R0 over MX, lanes R0 in the west
 column and MY in the east, no cell in a keep-out, 72 pads on their sides in

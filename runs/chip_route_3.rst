@@ -111,7 +111,7 @@ it in the front-end and latch-up decks) failed on fill spacing alone:
 are checked as black boxes, having passed their own run, so the metal-area
 markers that the C8 decks wrote inside them are not counted, and neither
 are the 974 ``Pad.fR`` markers where a bond pad meets its I/O cell. The
-fill spacing comes from the project's fill step. KLayout's fill gives each part of a
+fill spacing comes from our fill step. KLayout's fill gives each part of a
 free polygon cut at a neck its own grid, so facing parts got shapes down
 to 0.015 um apart. Since commit 99b5c0d the script drops one shape of each
 pair closer than the pass's gap (on clips of 19 such pairs the deck's rule

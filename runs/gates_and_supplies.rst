@@ -8,7 +8,7 @@ it: in ``bist`` mode runs of four or more layers never finished
 ("output stalled with 499 records outstanding" in the workload). The
 gates now open on ``test_mode`` and ``scan_en`` together (commit aac7c90),
 and every bench run passes. The lane's synthesized count rose by 220
-cells (9,098 against 8,878); where they went has not been traced.
+cells (9,098 against 8,878); we have not traced where they went.
 
 The floorplan check then learned to hold every supply pin to its net, and
 on the placed lane it failed at once:

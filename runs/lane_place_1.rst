@@ -4,8 +4,8 @@ L1: first lane placement
 The lane's first synthesis gave 10,211 cells and 160,527 um2 after scan
 replacement, 1,281 flops and 1,245 of them tie cells for the reset pins of
 flops written without a reset. That does not fit the planned 390 um block:
-its logic strip under the SRAM would have been above 100% full. The
-width stayed (the SRAM and its keep-out, 806.4 um) and the height was sized for 61%
+its logic strip under the SRAM would have been above 100% full. We kept the
+width (the SRAM and its keep-out, 806.4 um) and sized the height for 61%
 of the strip, 143 rows or 540.54 um.
 
 Placement at 8.51 ns, 6 threads, about 3 minutes:
