@@ -239,8 +239,8 @@ latency`` showed the difference.
 Results
 -------
 
-``signoff run signoff/ingoda_chip.toml --only lock,design,bench,mutants``
-on the commit that the README names:
+``signoff run signoff/ingoda_chip.toml --only
+lock,design,bench,coverage,mutants`` on commit 9ec7be6:
 
 .. list-table::
    :header-rows: 1
@@ -250,15 +250,17 @@ on the commit that the README names:
    * - bench
      - all twelve runs pass (18 of 18 items)
    * - ``cycles_per_run``
-     - 4.000 (``func_cycles_per_run`` 4.001)
+     - 4.000 (``func_cycles_per_run`` 4.002)
    * - ``grouped_cycles_per_run``
      - 7.593
    * - ``edge_latency``
-     - 20
+     - 21
    * - ``bist_cycles``
      - 5,130
+   * - coverage
+     - 1,208 of 1,210 lines (99.8%), 481 of 482 branches (99.8%)
    * - mutants
-     - 26 of 30 caught over all modules, 20 of 20 in control logic
+     - 27 of 30 caught over all modules, 20 of 20 in control logic
 
 The bench fails the workload when the rate exceeds four cycles a run, and
 whenever ``out_clk_fwd`` leaves the phase of ``out_clk`` in ``func`` mode.
@@ -266,8 +268,23 @@ The grouped run also fills all fifteen group entries in chains of four,
 with attribute words whose bits under a group packet's parent field are
 all ones. These checks came from mutants that had survived (a lane whose
 ``snap_ready`` stuck at 0, an inverted forwarding mux, and a parent entry
-written on every decoder cycle). Four mutants survive, and no check at the
-pins can see them within what the interface defines:
+written on every decoder cycle).
+
+The macro models also check the memory test at their BIST pins, in every
+run that has one. The writes must follow the elements (w0), up w1, up w0,
+down w1 and down w0, and the reads up, up, down, down and (r0). An up
+element visits the words from 0 to 511 and a down element from 511 to 0,
+(w0) and (r0) visit every word once, and each write carries its element's
+data. The check starts again while ``*_BIST_EN`` is low, so a test cut
+short by ``rst_n`` is not judged. It came from a surviving mutant that
+inverts bit 4 of lane 2's memory test address
+(``u_lane[2].u_attr.u_bist.bist_addr[4]``). That march still finds every
+fault of the models in the same 5,130 cycles, but the ``bist`` run now
+stops at its first read of element 1, at address 0x010 where 0x000 was
+due.
+
+Three mutants survive, and no check at the pins can see them within what
+the interface defines:
 
 .. list-table::
    :header-rows: 1
@@ -277,29 +294,28 @@ pins can see them within what the interface defines:
    * - ``formatter.result_tag`` never reset
      - An entry's tag is written in the cycle in which its result bit is
        set, and read only while that bit is set. A reset of the core clears
-       the bit, so the reset value of the tag never reaches a record.
-   * - bit 4 of lane 2's memory test address inverted
-       (``u_lane[2].u_attr.u_bist.bist_addr[4]``)
-     - The march visits the words in another order, and the descending
-       elements still run the ascending order backwards, so the test is
-       still March C-. It finds every fault of the macro models in the same
-       5,130 cycles.
+       the bit, so the reset value of the tag never reaches a record. The
+       mutant is equivalent, but the sign-off's proof stops undecided at
+       its limit of eight frames.
    * - the clock pin of lane 3's second snapshot bank gate inverted
      - The bank loads at the falling edge inside the hand-over cycle
        instead of the next rising edge. Its inputs are stable for the whole
        cycle and a bank is never read in the cycle that loads it, so in
        zero-delay simulation nothing changes. Timing would see the
-       half-cycle paths.
+       half-cycle paths. A monitor on the bank's gated clock would have to
+       reach inside the lane, which the bench may not do.
    * - bit 5 of lane 2's attribute address inverted
        (``u_lane[2].u_attr.addr[5]``)
      - Writes and reads pass the same address mux, so lane 2 keeps every
-       object in another word and reads it back from there.
+       object in another word and reads it back from there. The interface
+       does not say which macro word holds which object, so a fault
+       planted in one word cannot be tied to an object either.
 
 Only the memory test's own port reaches the macro past the mutated address
-bits of the second and fourth mutants. A run that cuts a memory test short
-and then reads objects that were never written would see both, because
-the words left by the test differ, but the interface leaves the colour of
-such an object undefined, so the bench makes no such check.
+bit of the last mutant. A run that cuts a memory test short and then reads
+objects that were never written would see it, because the words left by
+the test differ, but the interface leaves the colour of such an object
+undefined, so the bench makes no such check.
 
 Coverage
 --------
