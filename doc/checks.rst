@@ -591,6 +591,29 @@ on TopMetal1 to ``bist_done_core``, the net from the core to the
 pad cell, so that half of it leaves its bond pad. ``make top-layer-bad``
 passes when the check fails on both, with 49 port pins left on bond pads.
 
+The lane inside the chip's GDS
+------------------------------
+
+The chip's sign-off takes the lane as a macro that its own sign-off has
+proven, and keeps only the lane's metal for spacing and shorts. Whether the
+lane in the chip is the GDS that the lane's sign-off judged is therefore
+ours to show. ``make lane-in-chip`` (``mk/gds.mk``,
+``scripts/lane_in_chip.py``) holds the copy of ``ingoda_lane`` that the
+flow's merge put into ``ingoda_chip.gds`` to the lane's ``6_final.gds``.
+For every cell below the lane's top cell it compares the merged shapes drawn
+in the cell, layer by layer, and the set of child instances with their
+transformations. The merge reads a cell of a shared name (a kit cell or a
+via) once from each file and keeps both copies, so the shapes are compared
+merged and the instances as sets. It fails on any difference and on a
+missing file or cell.
+
+On run C14's GDS it compares 199 cells in 5 s and passes. In 650 cell
+layers or instance lists the chip's copy holds its shapes twice, which
+leaves the geometry as it is. The bad case ``tests/cases/gds/lane_bad.py``
+writes a copy of the lane's GDS with one Metal2 shape of the lane's wiring
+removed and one cell moved by a site, and ``make lane-in-chip-bad`` passes
+when the check names the layer and both instances.
+
 Post-route repair
 -----------------
 

@@ -68,7 +68,9 @@ First review
        do not lead, since no tree net reaches them earlier (open); chip
        hold passes at the fast corner in every mode in run C9, and in run
        C12 every hold item passes but two paths from the early
-       ``bist_done`` register (-0.033 ns, open)
+       ``bist_done`` register (-0.033 ns); run C14, with a delay cell ahead
+       of that register's other loads, passes every hold item (+0.038 ns at
+       the fast corner)
    * - R6
      - ``acc + alpha * (src - acc)`` puts a subtract, a 9 x 8 multiply and
        an add in the loop, about 9 to 10 ns.
@@ -126,7 +128,7 @@ First review
        ``spi_miso`` strobe in ``bist`` missed by 2.05 ns (run C9) and 0.59
        ns (C10, register at its pad), and passes in run C12 with the SPI
        clock mux beside the clock pads; every test-mode pin strobe passes
-       there
+       there and in run C14 (worst ``in_afull`` in ``bist``, +0.145 ns)
    * - R14
      - The early macro clock cannot come from the chip's tree through the
        lane's single clock port.
@@ -140,13 +142,15 @@ First review
        lane setup -0.292 ns on a scan input that ``func`` does not select;
        on C12, whose flat timing sets that input's setup false once every
        ``SCE`` pin reads 0: lane setup +0.970 ns, lane hold +0.238 ns, lane
-       skew within 0.15 ns (``runs/chip_route_4.rst``)
+       skew within 0.15 ns (``runs/chip_route_4.rst``); on C14 lane setup
+       +0.788 ns, lane hold +0.226 ns and every session of flat timing
+       passes (``runs/chip_route_5.rst``)
    * - R15
      - Two segments per lane cannot balance eight chains at five lanes.
      - minor
      - Eight segments per lane.
-     - ``make scan-balance``: 1,092 to 1,098 flops a chain, runs C8, C9
-       and C12
+     - ``make scan-balance``: 1,092 to 1,098 flops a chain, runs C8, C9,
+       C12 and C14
    * - R16
      - At five lanes the output link caps throughput below the lane rate.
      - minor
