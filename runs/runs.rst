@@ -248,6 +248,32 @@ standard-cell area without fill.
      - 482,057
      - see record
      - `C11 <chip_route_4.rst>`_
+   * - C12
+     - 03de2fb
+     - chip
+     - routed
+     - +0.266
+     - 0
+     - +0.001 / -0.033
+     - 0
+     - 0 (router); 268 area markers in the sign-off's copy of the lanes
+     - 28,600
+     - 482,687
+     - 72.1%
+     - `C12 <chip_route_4.rst>`_
+   * - C14
+     - 37afa94
+     - chip
+     - routed
+     - +0.145
+     - 0
+     - +0.093 / +0.038
+     - 0
+     - 0 (router); DRC passes
+     - 28,644
+     - 482,892
+     - 72.1%
+     - `C14 <chip_route_5.rst>`_
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).
