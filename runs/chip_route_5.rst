@@ -153,3 +153,24 @@ only open item is the routing check's top layer, which counts the chip's
 ``runs/signoff.csv``. ``make eco-bad`` ran again on this machine and
 still repairs the bad lane to no miss, 32 ps of setup below the clean
 lane against its tolerance of 30 ps.
+
+Rebuild from a clean build folder
+---------------------------------
+
+``make layout`` ran on commit 9028ec7 in a fresh clone with an empty build
+folder. Up to global routing the lane came out exactly as L7's (every
+instance of the same master at the same place), but the detailed router
+laid some wires differently. The views differ from L7's by up to 0.30 ns,
+on the setup and hold constraints of the ``attr_data[25]`` input at the
+slow corner, and by 0.13 ns at most at the fast corner.
+The rebuilt lane's sign-off gave SIGNOFF PASS again (29 checks), with
+setup +0.101 ns and hold +0.069 ns against L7's +0.101 and +0.070 ns.
+The chip, built on the rebuilt lane's views, took 70 minutes from
+synthesis to GDS (86 for the whole ``make layout``). Its tree moved 19
+registers off branch nets and left 5, and the router ended with 0
+violations. Its sign-off in every group but DRC and the RTL-level ones
+(``signoff run signoff/ingoda_chip.toml -j 8 --only`` with the timing,
+layout and power groups) passed timing in every mode and corner with setup
++0.232 ns and hold +0.020 ns, against C14's +0.145 and +0.038 ns, and left
+only the top-layer row open. LVS passed 25 of 25. DRC was not run on the
+rebuild. C14, built step by step, stays the chip's layout of record.

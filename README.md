@@ -71,6 +71,12 @@ Closed:
   leaves, and feeds the early registers' other loads through a delay cell.
   That closed C12's hold miss from `bist_done` (-0.033 ns) and its clock
   slew miss (209 ps at typical).
+- A rebuild of both levels with `make layout` from a clean build folder
+  (commit 9028ec7, 86 minutes) repeats every stage exactly up to global
+  routing. The detailed router lays some wires differently, yet the
+  rebuilt lane signs off again and the rebuilt chip passes every timing,
+  LVS and layout check but DRC, which was not run on it
+  (`runs/chip_route_5.rst`).
 - The chip's sign-off in `func`, `shift` and `bist` at all three corners
   (run C14): setup, hold, clocks, electrical, the pin strobes, DRC, LVS,
   antennas, IR drop, power, equivalence, crossings and gate-level
