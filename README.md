@@ -72,7 +72,7 @@ Closed:
   That closed C12's hold miss from `bist_done` (-0.033 ns) and its clock
   slew miss (209 ps at typical).
 - A rebuild of both levels with `make layout` from a clean build folder
-  (commit 9028ec7, 86 minutes) repeats every stage exactly up to global
+  (commit 9028ec7, 86 minutes) repeats the lane exactly up to global
   routing. The detailed router lays some wires differently, yet the
   rebuilt lane signs off again and the rebuilt chip passes every timing,
   LVS and layout check but DRC, which was not run on it
