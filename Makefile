@@ -110,7 +110,9 @@ $(foreach stage,$(STAGES),$(eval $(call level_rules,ingoda_chip,$(stage),$(if $(
 
 # Post-route repair of the chip on extracted parasitics: it reads 5_route.odb
 # and 5_route.sdc and writes 5_4_eco.odb and 5_4_eco.sdc, a copy of its input
-# when nothing misses. The finish stage does not read it yet.
+# when nothing misses. It is not part of make layout and the finish stage
+# does not read it; the sign-off run on a repaired database judges a repair
+# (runs/route_eco_trial.rst).
 .PHONY: ingoda_chip-eco clean-ingoda_chip-eco
 ingoda_chip-eco: $(PLATFORM_STAMP) ingoda_chip-route
 	scripts/run_stage.sh $(call stamp,ingoda_chip,eco) $(call stamp,ingoda_chip,route) \

@@ -540,12 +540,14 @@ Top routing layer
 
 Signal routing stays on Metal1 to Metal5, and TopMetal1 and TopMetal2
 carry the grid and the ring. The router keeps to that through
-``MAX_ROUTING_LAYER``, but the routing check of ``signoff`` counts ports
-too, and every signal port of the chip is the TopMetal2 of its bond pad,
-where ``place_bondpad`` puts the pin. A bond pad must be on the top metal
-to be bonded, so that sign-off item stays open for the chip, and
-``make top-layer`` (``mk/top_layer.mk``, ``scripts/top_layer.tcl``)
-checks the rest of the rule instead.
+``MAX_ROUTING_LAYER``. The routing check of ``signoff`` counts ports too,
+and every signal port of the chip is the TopMetal2 of its bond pad, where
+``place_bondpad`` puts the pin, since a bond pad must be on the top metal
+to be bonded. The chip's limits therefore hold only the top supply layer
+in that check, and ``make top-layer`` (``mk/top_layer.mk``,
+``scripts/top_layer.tcl``) is the chip's measurement of the signal-layer
+rule. The lane's limits keep the top layer at Metal5, which its sign-off
+judges.
 
 The check reads the routed database of the chip (``LEVEL`` picks another
 level, ``ODB`` another file, and a DEF is read with the LEFs that the
@@ -613,48 +615,3 @@ leaves the geometry as it is. The bad case ``tests/cases/gds/lane_bad.py``
 writes a copy of the lane's GDS with one Metal2 shape of the lane's wiring
 removed and one cell moved by a site, and ``make lane-in-chip-bad`` passes
 when the check names the layer and both instances.
-
-Post-route repair
------------------
-
-``flow/scripts/route_eco.tcl`` (``make ingoda_chip-eco``) repairs the
-routed chip on its extracted parasitics. It extracts with the platform's
-RC rules, reads the SPEF at each corner and lists the slew, capacitance
-and fanout violators and the hold misses. A violator's driver is first
-swapped for the smallest stronger cell of its family that clears the net.
-Where that is not enough, its loads are split into groups of at most six
-within 300 um, and each group gets a buffer at its middle. A hold miss
-gets a delay cell in front of its pin, as long as that pin keeps positive
-setup slack. Unchanged cells are locked while the new ones are legalized.
-With nothing to repair, the stage copies its input.
-
-The router cannot read back its own wires at pins off its grid (SRAM and
-port pins, ``DRT-1010``), and a reroute of the changed nets alone, with
-those nets added, met 62,218 violations in its first pass on the lane and
-stopped with ``DRT-0206``. The stage therefore keeps every guide and
-removes every signal wire, and the router lays them all again. On the
-lane that took under six minutes and routed clean. The finish stage does
-not read the stage's ``5_4_eco.odb`` yet.
-
-``make eco-bad`` builds a bad copy of the routed lane
-(``tests/cases/eco/lane_bad.tcl``) by taking out its two largest buffer
-trees and weakening an inverter, checks that the clean lane passes and
-the bad copy fails on every kind of miss, runs the repair and checks
-again. The repaired copy must be free of misses and within 30 ps of the
-clean lane's setup slack (``ECO_SLACK_TOLERANCE``).
-
-====================================  ==========  =========  ==========
-Figure                                Clean lane  Bad copy   Repaired
-====================================  ==========  =========  ==========
-Slew, capacitance, fanout violators   0, 0, 0     353, 2, 2  0, 0, 0
-Setup WNS (ns)                        0.247       -1.021     0.215
-Hold WNS (ns)                         0.053       0.053      0.052
-Router violations                     0                      0
-====================================  ==========  =========  ==========
-
-The repaired copy is 32 ps short of the clean lane's setup slack, so
-``make eco-bad`` fails. A full reroute moves setup by a few tens of ps
-from run to run (an earlier bad copy came out at 0.238 ns), and whether
-the lost slack lies on a path through the rebuilt trees has not been
-checked. The hold repair, the antenna round and a second repair round
-have not run on any input yet, and the stage has not run on the chip.

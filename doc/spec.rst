@@ -459,6 +459,20 @@ of standard cells with scan and of SRAM over a core of 1981.44 um by
 rounding. From now on an RTL change needs a reason from a report, a
 review or a failing test, and the README names it with its commit.
 
+Routing layers
+--------------
+
+Signal and clock wires use Metal1 to Metal5 at both levels; TopMetal1 and
+TopMetal2 carry the supply grid and the pad ring. The lane's sign-off
+judges that rule with its routing check (top layer Metal5). At the chip,
+every signal port is the bond pad of its pad cell on TopMetal2, which
+bonding needs, and the routing check counts ports, so the chip's limits
+hold only the top supply layer there, and ``make top-layer`` is the chip's
+measurement of the signal-layer rule: no signal or clock wire above
+Metal5, and every port pin above it wholly on its own bond pad (Ingoda-RIP
+own checks, section "Top routing layer"). The chip's die area is a goal of
+at most 7,316,000 um2, the 2704.80 um square die above.
+
 Clocks and modes
 ----------------
 

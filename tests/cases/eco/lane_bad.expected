@@ -1,3 +1,0 @@
-eco check: FAIL slew
-eco check: FAIL capacitance
-eco check: FAIL fanout

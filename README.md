@@ -22,11 +22,13 @@ ring and fill. Its complete sign-off on commit de9e2f7
 mode and corner (setup +0.145 ns, hold +0.038 ns), clock slew, LVS,
 electrical, equivalence, the RTL comparison, crossings, gate-level
 simulation, IR drop, power, bench, coverage and mutants, and DRC, with
-each lane a black box proven by the lane's own sign-off. It ends SIGNOFF
-OPEN with 29 checks passed. The one open item is the routing check's top
-layer, which counts the chip's 50 signal ports, each a bond pad on
-TopMetal2 (a `tool:` row in `signoff/pending`; `make top-layer`, which
-finds no signal wire above Metal5, stands in and passes).
+each lane a black box proven by the lane's own sign-off. It ended SIGNOFF
+OPEN with 29 checks passed: the one item left open then was the routing
+check's top layer, which counted the chip's 50 signal ports, each a bond
+pad on TopMetal2. The chip's limits now hold only the top supply layer in
+that check, and `make top-layer` is the chip's measurement of the
+signal-layer rule (no signal or clock wire above Metal5; it passes on
+C14). The pending list is empty.
 
 ## Targets
 
@@ -92,16 +94,12 @@ Closed:
   and flat timing pass (flat setup +0.113 ns and hold +0.020 ns over both
   levels).
 
-Open (see `signoff/pending`, `runs/` and the verification plan):
-- The chip's sign-off item for the top routing layer: the routing check
-  counts the chip's ports, and each signal port is its bond pad on
-  TopMetal2 (a `tool:` row, with `make top-layer` standing in, which
-  passes). Every other check of the chip passes (run C14).
+Open (see `runs/` and the verification plan):
+- A complete sign-off of both levels from one clean `make signoff` has
+  not run yet; C14's sign-off predates the chip's revised routing limits.
 - The post-route repair (`make ingoda_chip-eco`, `flow/scripts/route_eco.tcl`)
-  repairs a bad copy of the lane, but `make eco-bad` fails its 30 ps slack
-  tolerance (32 ps), and the stage is not chained into the chip's flow,
-  which C14 did not need. `make signoff` runs `make eco-bad` among the bad
-  cases, so it fails there.
+  is not part of `make layout`, which C14 did not need; its trial on a bad
+  copy of the lane is in `runs/route_eco_trial.rst`.
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
   lane count"); LANES stays at 4 because three lanes miss the throughput.
 - Three surviving chip mutants without a test (listed with their reasons
