@@ -3,11 +3,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 6
-# Threads of each level's flow, pinned: the placer, the tree builder and the
-# router give different results at different thread counts (lane runs L5 and
-# L6 on 6, chip from C11 on 8). At its own count a level repeats exactly up
-# to global routing, but the detailed router lays some wires differently,
-# and the lane's views then moved by up to 0.3 ns on a port.
+# Each level's thread count is pinned, because the placer, the tree builder
+# and the router give different results at different thread counts. At its
+# own count a level repeats exactly up to global routing, while the detailed
+# router can lay some wires differently.
 THREADS_ingoda_lane := 6
 THREADS_ingoda_chip := 8
 

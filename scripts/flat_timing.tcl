@@ -103,9 +103,9 @@ figure clocks $::env(FLAT_CLOCKS)
 # Scan data inputs in the capture modes
 # In func and bist, scan_en is held at 0, so every scan flop takes D and
 # its SCD cannot change its state. The cells' SCD setup arcs carry no
-# condition, so the timer still checks them (in_data into the first flop of
-# each lane segment missed by 3 ps in run C10). The check is set false once
-# the timer shows every SCE pin at a constant 0.
+# condition, so the timer still checks them, and in_data into the first
+# flop of each lane segment would fail. The check is set false once the
+# timer shows every SCE pin at a constant 0.
 if { $mode in {func bist} } {
   set scan_data [get_pins -quiet -hierarchical */SCD]
   set free_enables {}
