@@ -209,3 +209,53 @@ Second review
      - Three words in consecutive cycles, pause and soft resets only
        between records; the engine discards a record cut by ``rst_n``.
      - bench ``resets`` and ``soft_resets``
+
+Layout review
+-------------
+
+A reading of the routed chip (runs C12 and C14) and of the flow scripts
+gave a third set of cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The link-side FIFO macros' clock pins lag their registers (output
+       FIFO read port 2.35 ns against a 0.65 ns target, span FIFO write
+       port 2.42 ns against 1.39 ns), though the plan has every macro
+       clock pin about 1.0 ns ahead.
+     - minor
+     - PENDING_P1
+     - PENDING_P1_RUN
+   * - P2
+     - The flow times the slow and fast corners in one session, its hold
+       repair stops on paths that sign-off reads positive (RSZ-0064), and
+       the chip's flow SDC cuts every path to ``out_clk_fwd`` and the
+       scan inputs' setup.
+     - minor
+     - The scan inputs' setup is timed in the flow again. The cut to
+       ``out_clk_fwd`` stays, because the mixed session reads that
+       generated clock's fast hold 3.6 ns worse than the fast corner
+       alone. Every other group reads the same both ways, and the
+       global-route misses come from the estimate of the in_clk mux's
+       output net.
+     - C14 timed with the flow SDC in one session and in one session a
+       corner (``runs/flow_corners.rst``)
+   * - P3
+     - The chip's worst setup fell from +0.266 ns (C12) to +0.145 ns (C14)
+       at ``in_afull``'s strobe in ``bist`` with no recorded cause.
+     - minor
+     - PENDING_P3
+     - PENDING_P3_RUN
+   * - P4
+     - Scripts carried run history in their comments.
+     - minor
+     - Comments give the action and its reason; the history moved to the
+       run records.
+     - ``runs/flow_history.rst``

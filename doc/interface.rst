@@ -377,7 +377,11 @@ merged into one. Records never merge across a scanline end.
 A record is sent as three words in three consecutive ``out_clk`` cycles
 with ``out_valid`` high: bits 47:32, then 31:16, then 15:0. Words change
 after the rising edge of ``out_clk`` and are sampled by the print engine
-on the rising edge of ``out_clk_fwd``. ``out_pause`` is honoured only
+on the next rising edge of ``out_clk_fwd``. At the pins a word is valid
+from 5.5 ns to 9.0 ns after the rising edge of ``out_clk_fwd`` that
+launched it (output delays of 4.5 ns max and 1.0 ns min), so the print
+engine's receiver must have a setup time of at most 4.5 ns and a hold
+time of -1.0 ns or less at its pins. ``out_pause`` is honoured only
 between records. The chip starts no record later than 3 ``out_clk``
 cycles after ``out_pause`` rises, so the print engine must accept the
 record in progress and at most one more. ``out_valid`` is low during every

@@ -63,7 +63,11 @@ Clocks follow the interface. ``core_clk`` takes its period from
 10.013 ns, so the phases of the three clocks drift against each other, and
 ``spi_sclk`` runs at 100 ns inside frames only. The host drives words on the
 falling edge of its clock. The print engine samples each word half a cycle
-after the rising edge of ``out_clk_fwd`` that drove it. In ``bist`` mode the
+after the rising edge of ``out_clk_fwd`` that drove it. That is 0.5 ns
+before the window in which the interface guarantees a word at the pins
+(5.5 ns to 9.0 ns after that edge), which the RTL and the netlists without
+delays cannot show; a simulation with layout delays would have to sample
+inside the window. In ``bist`` mode the
 host runs on ``core_clk``, as the chip's input domain does.
 
 The host starts a packet only while ``in_afull`` has been high for at most
