@@ -5,8 +5,8 @@ PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 6
 # Each level's thread count is pinned, because the placer, the tree builder
 # and the router give different results at different thread counts. At its
-# own count a level repeats exactly up to global routing, while the detailed
-# router can lay some wires differently.
+# own count the lane repeats byte for byte through detailed routing
+# (runs/route_repeat.rst).
 THREADS_ingoda_lane := 6
 THREADS_ingoda_chip := 8
 
