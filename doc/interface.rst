@@ -155,9 +155,11 @@ Modes
 In test mode ``in_clk``, ``out_clk`` and ``spi_sclk`` are replaced by
 ``core_clk`` at the root of their domains, every domain reset comes
 straight from ``rst_n``, and the soft resets of the control register have
-no effect. ``test_mode`` and ``scan_en`` may change only while ``rst_n``
-is low, with one exception: after a memory test, ``test_mode`` may fall
-with ``rst_n`` high so that the results can be read over SPI.
+no effect. ``test_mode`` may change only while ``rst_n`` is low, with one
+exception: after a memory test, ``test_mode`` may fall with ``rst_n`` high
+so that the results can be read over SPI. ``scan_en`` changes between
+shift and capture with ``rst_n`` high and ``core_clk`` stopped, because
+neither test mode times an edge of it.
 
 Input link
 ----------
@@ -440,7 +442,7 @@ after ``rst_n`` rises. ``core_clk`` must run during frames.
      - ``BIST_STATUS``
      - RO
      - 0
-     - Bits 8:0 per-macro fail, bit 14 done, bit 15 any fail
+     - Bits 7:0 per-macro fail, bits 13:8 read 0, bit 14 done, bit 15 any fail
    * - 0x06
      - ``LINE_COUNT``
      - RO
