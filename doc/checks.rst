@@ -161,8 +161,8 @@ has a line such as::
 
    chain 0 length 1093 cycles 1092 first rise last rise: u_core/u_lane[0] 160, u_core/u_lane[1] 160, u_core/u_lane[2] 160, u_core/u_lane[3] 160, top 453 in 452 cycles
 
-The chip reads the lane's lines, and the scan shift simulation reads the
-chip's.
+The chip reads the lane's lines. The scan shift simulation takes its
+figures from the chain order file instead (next section).
 
 The figures below are from the routed chip of run C8 with the routed lane
 of run L6. The longest chain is 0.55% longer than the shortest.
@@ -186,8 +186,8 @@ head of chain 0, right ahead of the first lane, where it forms a top
 segment of its own.
 
 The make variables ``SCAN_RESULTS_ingoda_chip``,
-``SCAN_RESULTS_ingoda_lane`` and ``SCAN_LANE_ABSTRACT`` point both scan
-checks at a saved copy of a run, which must hold the stage's netlist and
+``SCAN_RESULTS_ingoda_lane`` and ``SCAN_LANE_ABSTRACT`` point the scan
+checks and the chain order at a saved copy of a run, which must hold the stage's netlist and
 ``1_2_yosys.v``. The C8 figures on this page come from a copy saved under
 ``build/checks/scan_debug/c8``::
 
@@ -195,6 +195,51 @@ checks at a saved copy of a run, which must hold the stage's netlist and
      SCAN_RESULTS_ingoda_chip=build/checks/scan_debug/c8/chip \
      SCAN_RESULTS_ingoda_lane=build/checks/scan_debug/c8/lane \
      SCAN_LANE_ABSTRACT=build/checks/scan_debug/c8/abstract
+
+Scan chain order
+----------------
+
+``make scan-order`` (``scripts/scan_order.tcl``) writes the chain order
+file for the tester, ``build/handoff/scan/ingoda_chip.order``. It reads
+the chip's netlist at ``CHECK_STAGE`` and takes the cells inside each lane
+from the lane's own netlist, so it runs on the lane first and writes the
+lane's chains to ``build/checks/scan_order/ingoda_lane.order``.
+
+The trace works from connectivity alone and does not assume where a chain
+should start. A chain starts at every input pad (an input port in the
+lane) whose net reaches an ``SCD`` pin or a lane's ``scan_in`` pin through
+buffers. From each flop it follows ``Q`` to the next ``SCD``. It enters a
+lane on ``scan_in[j]``, takes the lane's chain from that port, and leaves
+on the port where that chain ended. A mux is passed only from its A1 input
+and only when its select comes from ``scan_en``, which is how the scan-out
+muxes look in shift. The chain then ends at the output pad behind the mux,
+or at a ``scan_out`` port in the lane. Flops also drive functional pads
+and ports, so other pads and ports are not taken as chain ends. The run
+fails when a chain is broken, forks or reaches a flop twice, when a flop's
+``SCE`` is not driven from ``scan_en`` through buffers, when a scan flop of
+the level is in no chain, or when it finds other than eight chains. Clock
+edges come from OpenSTA as in the balance check.
+
+The file begins with comment lines that name both netlists and explain
+the fields. Each chain then has one line with its length in flops, its
+shift cycles (counted by the rule of the balance check), its scan-in port
+and pad, and its scan-out port and pad, followed by its cells from scan-in
+to scan-out, one a line with the chain, the position, the clock edge in
+shift and the instance. Cells inside a lane are named after the lane
+instance, then the cell's name in the lane's netlist. From C14::
+
+   chain 0 length 1093 cycles 1092 in in_data[0] u_pad_w06_in_data0 out out_data[0] u_pad_e06_out_data0
+   0 1 rise u_core/u_lane[0]/u_blend/m_term[24]$_DFF_PN0_
+   0 2 rise u_core/u_lane[0]/u_blend/m_term[22]$_DFF_PN0_
+   ...
+   0 640 rise u_core/u_lane[3]/u_blend/stack[66]$_DFFE_PN0P_
+   0 641 fall u_core/u_spi/spi_miso$_DFF_NN0_
+   0 642 rise u_core/u_in_link/word[0]$_DFF_PN0_
+
+On C14 (the routed lane of L7) the file lists 8,745 flops, 1,281 in
+each lane and 3,621 at the chip level, and every chain has the length and
+cycles that the balance check reports. The scan shift simulation is the
+check of this file, with a bad case that acts on it.
 
 Scan shift simulation
 ---------------------
@@ -208,9 +253,17 @@ cells, pads and SRAMs (``FUNCTIONAL``). The testbench
 ``in_data[7:0]``: all zeros, all ones, 0011 repeated, and a pseudo-random
 sequence from a 16-bit LFSR for each chain, each for the longest chain
 plus 32 cycles, followed by enough zeros to flush the last one. At every
-cycle it compares ``out_data[k]`` with the bit driven into chain k exactly
-as many cycles earlier as the chain's shift cycles in the chip's chains
-file. Any mismatch or unknown output fails the run.
+cycle it compares ``out_data[k]`` with the bit driven into chain k as
+many cycles earlier as chain k shifts in. Any mismatch or unknown output
+fails the run.
+
+The script counts each chain's flops and shift cycles from the cells that
+the chain order file lists, with their clock edges, and hands them to the
+testbench. It fails before the simulation when a chain line disagrees with
+the cells below it, when the positions are not in order, or when the file
+does not hold eight chains. A file that leaves out a cell, lists one too
+many or gives a flop the wrong edge, but is otherwise consistent, makes
+the simulation fail.
 
 Outputs are read a quarter period after the rising edge and inputs change
 a quarter period before it, as a tester would strobe and drive them. A
@@ -245,14 +298,40 @@ first bit of pattern 1, driven one cycle later.
 
 The bad case runs the same netlists with chain 5 forced to 0 at the input
 of ``u_core/u_lane[1]`` (``tests/cases/scan_shift/chain5_stuck.sv``), and
-with cycle counts changed by ``tests/cases/scan_shift/lengths_bad.awk``:
-chain 3 one cycle longer and chain 6 one shorter than traced, and chain 0
-given one cycle for each of its flops, as if its falling-edge flop took a
-cycle of its own. The run must report mismatches on chains 0, 3, 5 and 6.
-The script stops with an error if chain 0 has no falling-edge flop behind
-a rising-edge one, since the case then no longer tests the rule. On C8
-chain 0 fails there exactly as it did before the fix, with 1,136
-mismatches from edge 2222.
+with an order file that ``tests/cases/scan_shift/lengths_bad.awk`` writes
+from the real one. In it chain 3 lists its last cell twice, chain 6 lacks
+its last cell, and chain 0's falling-edge flop is marked as a rising-edge
+one, so that it takes a cycle of its own. The chain lines are rewritten to
+match, so the file passes the script's own checks and the testbench meets
+chains 3 and 0 one cycle too long and chain 6 one too short. The run must
+report mismatches on chains 0, 3, 5 and 6. The awk script stops with an
+error if chain 0 has no falling-edge flop behind a rising-edge one, since
+the case then no longer tests the rule. On C8 chain 0 failed there exactly
+as it did before the fix, with 1,136 mismatches from edge 2222.
+
+On C14 (commands ``make scan-shift CHECK_STAGE=6_final`` and ``make
+scan-shift-bad CHECK_STAGE=6_final``) the real order file passes and the
+bad one fails on the four chains:
+
+================  =====================  =====================
+Chain             Order file             Bad order file
+================  =====================  =====================
+0                 1,093 in 1,092, 0      1,093 in 1,093, 1,136
+1                 1,092 in 1,092, 0      1,092 in 1,092, 0
+2                 1,093 in 1,093, 0      1,093 in 1,093, 0
+3                 1,092 in 1,092, 0      1,093 in 1,093, 1,110
+4                 1,092 in 1,092, 0      1,092 in 1,092, 0
+5                 1,093 in 1,093, 0      1,093 in 1,093, 2,256
+6                 1,092 in 1,092, 0      1,091 in 1,091, 1,142
+7                 1,098 in 1,098, 0      1,098 in 1,098, 0
+Result            ``SCAN SHIFT PASS``    ``SCAN SHIFT FAIL``
+================  =====================  =====================
+
+Each entry gives the flops, the shift cycles and the mismatches. In the
+bad run the step from pattern 0 (all zeros) to pattern 1 (all ones) comes
+out one cycle away from where the testbench expects it, at edge 2221 on
+chain 6 and at edge 2222 on chains 0 and 3. Chain 5 stays at 0 from edge
+2223.
 
 Supply current
 --------------

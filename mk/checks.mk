@@ -15,7 +15,8 @@ expect_failures = test $$? -eq 1 && while read -r line; do \
 	done < $(2)
 
 .PHONY: checks checks-bad utilization utilization-bad macro-pins macro-pins-bad \
-	scan-balance scan-balance-bad scan-balance-bad-lane scan-balance-bad-chip scan-shift scan-shift-bad \
+	scan-balance scan-balance-bad scan-balance-bad-lane scan-balance-bad-chip \
+	scan-order scan-order-ingoda_chip scan-order-ingoda_lane scan-shift scan-shift-bad \
 	supply-current supply-current-bad
 
 checks: utilization macro-pins scan-balance scan-shift supply-current
@@ -83,20 +84,36 @@ scan-balance-bad-chip: scan-balance-ingoda_lane
 	  $(call expect_failures,$(CHECKS_DIR)/scan_balance_bad_chip.log,$(BAD_SCAN_CHIP).expected)
 	@echo "scan_balance fails on $(BAD_SCAN_CHIP) as expected"
 
+# Scan chain order
+# The chip's order file takes the cells inside each lane from the lane's
+# own run, so the lane goes first.
+SCAN_ORDER := $(BUILD)/handoff/scan/ingoda_chip.order
+SCAN_LANE_ORDER := $(CHECKS_DIR)/scan_order/ingoda_lane.order
+
+scan-order: scan-order-ingoda_chip
+
+scan-order-ingoda_chip: scan-order-ingoda_lane
+	LEVEL=ingoda_chip NETLIST=$(call scan_netlist,ingoda_chip) LANE_ABSTRACT=$(SCAN_LANE_ABSTRACT) \
+	  LANE_ORDER=$(SCAN_LANE_ORDER) ORDER=$(SCAN_ORDER) $(openroad_check) scripts/scan_order.tcl
+
+scan-order-ingoda_lane:
+	LEVEL=ingoda_lane NETLIST=$(call scan_netlist,ingoda_lane) ORDER=$(SCAN_LANE_ORDER) \
+	  $(openroad_check) scripts/scan_order.tcl
+
 # Scan shift simulation
-# The bench takes each chain's shift cycles from the balance check. It runs
-# for about five minutes.
+# The bench takes each chain's flops and shift cycles from the chain order
+# file. It runs for about five minutes.
 BAD_SCAN_SHIFT := tests/cases/scan_shift
 scan_shift_views = CHIP_NETLIST=$(call scan_results,ingoda_chip)/$(CHECK_STAGE).v \
 	LANE_NETLIST=$(call scan_results,ingoda_lane)/$(CHECK_STAGE).v
 
-scan-shift: scan-balance
-	$(scan_shift_views) OUT=$(CHECKS_DIR)/scan_shift CHAINS=$(SCAN_DIR)/ingoda_chip.chains scripts/scan_shift.sh
+scan-shift: scan-order
+	$(scan_shift_views) OUT=$(CHECKS_DIR)/scan_shift ORDER=$(SCAN_ORDER) scripts/scan_shift.sh
 
-scan-shift-bad: scan-balance
+scan-shift-bad: scan-order
 	mkdir -p $(CHECKS_DIR)/scan_shift_bad
-	awk -f $(BAD_SCAN_SHIFT)/lengths_bad.awk $(SCAN_DIR)/ingoda_chip.chains > $(CHECKS_DIR)/scan_shift_bad/chains
-	$(scan_shift_views) OUT=$(CHECKS_DIR)/scan_shift_bad CHAINS=$(CHECKS_DIR)/scan_shift_bad/chains \
+	awk -f $(BAD_SCAN_SHIFT)/lengths_bad.awk $(SCAN_ORDER) > $(CHECKS_DIR)/scan_shift_bad/ingoda_chip.order
+	$(scan_shift_views) OUT=$(CHECKS_DIR)/scan_shift_bad ORDER=$(CHECKS_DIR)/scan_shift_bad/ingoda_chip.order \
 	  FAULT=$(BAD_SCAN_SHIFT)/chain5_stuck.sv scripts/scan_shift.sh > $(CHECKS_DIR)/scan_shift_bad.log 2>&1; \
 	  $(call expect_failures,$(CHECKS_DIR)/scan_shift_bad.log,$(BAD_SCAN_SHIFT)/bad.expected)
 	@echo "scan_shift fails on $(BAD_SCAN_SHIFT) as expected"

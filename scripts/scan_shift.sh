@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 stage=${CHECK_STAGE:-6_final}
 out=${OUT:-build/checks/scan_shift}
-chains=${CHAINS:-build/checks/scan_balance/ingoda_chip.chains}
+order=${ORDER:-build/handoff/scan/ingoda_chip.order}
 chip_netlist=${CHIP_NETLIST:-build/ingoda_chip/results/ihp-sg13g2/ingoda_chip/base/$stage.v}
 lane_netlist=${LANE_NETLIST:-build/ingoda_lane/results/ihp-sg13g2/ingoda_lane/base/$stage.v}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -25,7 +25,7 @@ from_database() {
 chip_netlist=$(from_database "$chip_netlist" ingoda_chip)
 lane_netlist=$(from_database "$lane_netlist" ingoda_lane)
 
-for file in "$chip_netlist" "$lane_netlist" "$chains"; do
+for file in "$chip_netlist" "$lane_netlist" "$order"; do
   if [[ ! -f $file ]]; then
     echo "SCAN SHIFT FAIL: no $file"
     exit 1
@@ -42,13 +42,46 @@ if ! grep -q 'buf #0.1 (Q, ' "$out/sg13g2_stdcell.v"; then
   exit 1
 fi
 
-# Flops and shift cycles from the balance check
-counts=()
-while read -r word k length_word length cycles_word cycles rest; do
-  if [[ $word == chain && $length_word == length && $cycles_word == cycles ]]; then
-    counts+=("+flops$k=$length" "+cycles$k=$cycles")
-  fi
-done < "$chains"
+# Flops and shift cycles from the chain order file
+# Both are counted from the listed cells, and each chain line must agree. A
+# falling-edge flop right behind a rising-edge one adds no cycle.
+counts=$(awk '
+  function close_chain() {
+    if (chain == "") return
+    if (flops != length_of[chain] || cycles != cycles_of[chain]) {
+      printf "SCAN SHIFT FAIL: chain %s lists %d flops in %d cycles, the chain line gives %s in %s\n",
+        chain, flops, cycles, length_of[chain], cycles_of[chain]
+      bad = 1
+    }
+    printf "+flops%s=%d +cycles%s=%d\n", chain, flops, chain, cycles
+    chains++
+  }
+  $1 == "chain" && $3 == "length" && $5 == "cycles" {
+    close_chain()
+    chain = $2; length_of[chain] = $4; cycles_of[chain] = $6
+    flops = 0; cycles = 0; edge = "none"
+    next
+  }
+  $1 ~ /^[0-9]+$/ {
+    if ($1 != chain || $2 != flops + 1 || ($3 != "rise" && $3 != "fall")) {
+      printf "SCAN SHIFT FAIL: cell out of order in %s: %s\n", FILENAME, $0
+      broken = 1
+      exit 1
+    }
+    flops++
+    if (!($3 == "fall" && edge == "rise")) cycles++
+    edge = $3
+  }
+  END {
+    if (broken) exit 1
+    close_chain()
+    if (chains != 8) {
+      printf "SCAN SHIFT FAIL: %d chains in %s\n", chains, FILENAME
+      bad = 1
+    }
+    exit bad
+  }' "$order") || { grep '^SCAN SHIFT FAIL' <<< "$counts"; exit 1; }
+read -r -a counts <<< "$(tr '\n' ' ' <<< "$counts")"
 
 iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb ${FAULT:+-s scan_shift_fault} -o "$out/scan_shift.vvp" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \

@@ -122,8 +122,8 @@ module scan_shift_tb;
     // change a quarter period before the next one, so a falling-edge flop
     // at the head or the tail of a chain still holds a bit of its own. One
     // right behind a rising-edge flop takes that flop's bit in the same
-    // cycle, and the balance check leaves it out of the chain's shift
-    // cycles. After edge e the last flop of a chain that shifts in n cycles
+    // cycle, so the chain's shift cycles in the order file leave it out.
+    // After edge e the last flop of a chain that shifts in n cycles
     // holds the bit driven for edge e - n + 1.
     @(posedge core_clk);
     for (int e = 0; e <= cycles; e++) begin
