@@ -63,6 +63,9 @@ Database           C15             second build
 ``6_final.odb``    189d1257f7bf    189d1257f7bf
 =================  ==============  ==============
 
-The figures are the first twelve hex digits of each file's MD5. The
+The figures are the first twelve hex digits of each file's MD5. The two
+lanes' ``6_final.gds`` files differ in 400 bytes, the date stamps that the
+GDS writer puts in the library and cell headers, and KLayout's layout
+comparison finds them identical. The
 chip's stages were not built twice; its scripts delete cells in orders
 taken from the database's own lists, not from handles.
