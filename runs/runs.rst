@@ -277,3 +277,9 @@ standard-cell area without fill.
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).
+
+Records that belong to no single run: the flow's settings and the runs
+behind them (`flow history <flow_history.rst>`_), the flow's corners and the
+cuts in its SDC (`flow corners <flow_corners.rst>`_), the repeat of detailed
+routing (`route repeat <route_repeat.rst>`_) and the post-route repair
+trial (`repair trial <route_eco_trial.rst>`_).
