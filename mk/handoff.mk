@@ -19,16 +19,15 @@ handoff_sram_fast := fast_1p32V_m55C
 
 # Sources
 # Each can be pointed elsewhere on the command line, for a saved run. The
-# flow's netlists leave out the antenna diodes that the SPEF still names.
-# Sign-off's layout/final.v of each level keeps them, for a reader that
-# needs netlist and SPEF to agree.
+# netlists are sign-off's layout/final.v of each level, which keep the
+# antenna diodes that the SPEF names; the flow's 6_final.v leaves them out.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_LANE_VIEWS ?= $(LANE_ABSTRACT)
 HANDOFF_CHIP_ODB ?= $(call results,ingoda_chip)/6_final.odb
 HANDOFF_GDS_ingoda_chip ?= $(call results,ingoda_chip)/ingoda_chip.gds
 HANDOFF_GDS_ingoda_lane ?= $(LANE_RESULTS)/6_final.gds
-HANDOFF_NETLIST_ingoda_chip ?= $(call results,ingoda_chip)/6_final.v
-HANDOFF_NETLIST_ingoda_lane ?= $(LANE_RESULTS)/6_final.v
+HANDOFF_NETLIST_ingoda_chip ?= $(HANDOFF_SIGNOFF)/ingoda_chip/layout/final.v
+HANDOFF_NETLIST_ingoda_lane ?= $(HANDOFF_SIGNOFF)/ingoda_lane/layout/final.v
 
 handoff_odb = $(HANDOFF_SIGNOFF)/$(1)/layout/final.odb
 handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(handoff_corner_$(2)).spef
@@ -64,7 +63,7 @@ handoff_session = echo "handoff: $(1) $(2) $(3)$(if $(4), model)"; \
 .PHONY: handoff handoff-inputs handoff-views handoff-copies handoff-lef
 
 # Checks on the finished set, then the manifest
-handoff: handoff-views
+handoff: handoff-views scan-order
 	HANDOFF=$(HANDOFF) sta -no_init -no_splash -exit scripts/handoff_check_lib.tcl > $(HANDOFF_LOGS)/check_lib.log 2>&1 \
 	  || { cat $(HANDOFF_LOGS)/check_lib.log; exit 1; }
 	grep -v '^Warning' $(HANDOFF_LOGS)/check_lib.log
