@@ -127,8 +127,10 @@ supply-current: supply-current-ingoda_chip
 supply-current-ingoda_chip: supply-current-ingoda_lane
 
 supply-current-%:
+	mkdir -p $(CURRENT_DIR)
 	LEVEL=$* ODB=$(call results,$*)/$(CHECK_STAGE).odb SDC=$(call results,$*)/$(CHECK_STAGE).sdc OUT=$(CURRENT_DIR) \
-	  $(openroad_check) scripts/supply_current.tcl
+	  $(openroad_check) scripts/supply_current.tcl > $(CURRENT_DIR)/$*.log 2>&1; \
+	  status=$$?; cat $(CURRENT_DIR)/$*.log; exit $$status
 
 supply-current-bad:
 	mkdir -p $(CHECKS_DIR)
