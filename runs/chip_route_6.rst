@@ -1,0 +1,79 @@
+C15 and C16: clean builds of both levels and their sign-off
+===========================================================
+
+C15 and C16 were each built from an empty build folder with ``make
+signoff`` in a fresh clone: both levels to GDS, the sign-off of each
+level, and every own check with its bad case. C15 is the flow of commit
+c23edfd (C14's flow with the scan inputs' setup timed again and the lane's
+tie cells removed in name order). C16, commit ca30b4e, adds one change to
+the chip's clock plan, which a trial on C14's placement had shown first.
+
+The link domains' clock muxes
+-----------------------------
+
+C14's worst setup item was ``in_afull``'s strobe in ``bist`` (+0.145 ns,
+slow corner). Its register is on the input domain's tree, and in ``bist``
+that tree takes ``core_clk`` through the domain's clock mux:
+
+::
+
+   clkbuf_1_0_2_core_clk_core/X (sg13g2_buf_16)      0.1336    1.1491
+   u_in_clock_mux/u_cell/X (sg13g2_mux2_1)     slew 1.0046  0.9346    2.0837
+   clkbuf_0_u_core/in_domain_clk/X (sg13g2_buf_16)    0.3855    2.4691
+   u_span_fifo/in_afull$_DFF_PN1_/CLK                            2.6136
+   ...
+   u_pad_w02_in_afull/pad (sg13g2_IOPadOut16mA)       4.4823    8.1051
+                                                      slack      0.1449
+
+The mux is the single-drive cell of the RTL's ``clock_mux`` wrapper. The
+placer left it among the input domain's logic at (775, 1985) um, and it
+drove the domain's two root buffers, 383 um and 60 um away, with 159 fF.
+The same net set the flow's hold view at global routing: its estimate put
+the in_clk capture clock of ``u_in_link/word[15]`` at 2.88 ns with 1.31 ns
+of slew after the mux, and the hold repair stopped with RSZ-0064 at
+-0.661 ns (``runs/flow_corners.rst``). The output domain's mux stood the
+same way, 630 um from the ``out_clk`` pad.
+
+The clock plan now gives each link domain's mux the double-drive cell and
+a ``buf_16`` beside it, which drives the mux's loads. A trial from C14's
+placement through the tree and global routing, with the flow of commit
+ca30b4e, gave:
+
+=====================================================  ==========  ==========
+Flow's view at global routing (slow corner)            C14         trial
+=====================================================  ==========  ==========
+Input domain mux delay                                 1.287       0.496
+Hold endpoints repaired, result                        40, RSZ-0064  20, all
+Worst hold, in_clk group, slow / fast                  -0.661 / -0.275  +0.132 / +0.057
+Setup, ``in_afull`` against in_clk                     +1.623      +2.809
+Setup, crossings' max delay group                      -0.020      +0.345
+Setup, core_clk group                                  +0.385      +0.500
+=====================================================  ==========  ==========
+
+C15 ran the flow without the change and C16 with it, side by side.
+
+C15
+---
+
+C15's lane (L8) is new, because the tie cells of its scan stitching now
+leave in name order, and it signed off with SIGNOFF PASS, 29 checks. The
+chip's sign-off failed one item, hold in ``func`` at the slow corner, on
+the path that the flow's repair had left at global routing (RSZ-0064, 70
+endpoints found):
+
+::
+
+   in_data[15] external delay                                     0.5000
+   u_pad_n04_in_data15/p2c (sg13g2_IOPadIn)              0.2053    0.7053
+   hold11503, hold11392 (sg13g2_dlygate4sd3_1)                     1.8910  D
+   u_pad_w11_in_clk/p2c (sg13g2_IOPadIn)                 0.2305    0.2305
+   u_in_clock_mux/u_cell/X (sg13g2_mux2_1), 156 fF  slew 0.9832  0.9648  1.1954
+   clkbuf_regs_2_core_clk/X (sg13g2_buf_16)              0.4007    1.5961
+   capture_clock_1_3/X (sg13g2_buf_8)                    0.3108    2.1904
+   u_in_link/word[15]$_DFF_PN0_/CLK                                2.1915
+   library hold time                                    -0.2497    1.9918
+                                                       slack     -0.1008
+
+The input domain's mux again takes nearly a nanosecond, and the capture
+clock comes 0.3 ns after the data. C15's chip sign-off was stopped there,
+during DRC, since C16 ran beside it with the mux buffered.
