@@ -278,6 +278,40 @@ repaired only afterwards:
   port's ``CLK`` and ``BIST_CLK`` pins share that buffer, because the
   macro's test mux must see one clock on both. A far feed runs through a
   chain of buffers, one every 400 um.
+  The script reads a pin's arrival as the latest of the clocks that reach
+  it in the flow, where ``test_mode`` is free. A link-side FIFO port is
+  reached by its link clock and, through its domain's clock mux, by
+  ``core_clk``, so there the script compares ``core_clk``'s arrival with
+  the link clock's target. Its log therefore reports the output FIFO's
+  read port at 2.35 ns against 0.65 ns and the span FIFO's write port at
+  2.41 ns against 1.37 ns, and it keeps those pins on their domain's tree.
+  Timed one clock at a time, as sign-off does, the ports lead their
+  registers as the plan asks (run C16, slow corner):
+
+  ====================================  =========  =========  =========
+  Port (clock)                          Mode       Pin (ns)   Lead (ns)
+  ====================================  =========  =========  =========
+  Output FIFO read, ``B_CLK``           func       0.992      0.64
+  Output FIFO read, ``B_CLK``           bist       2.098      0.76
+  Span FIFO write, ``A_CLK``            func       1.273      0.93
+  Span FIFO write, ``A_CLK``            bist       2.201      1.03
+  Output FIFO write, ``A_CLK``          both       1.617      1.37
+  Span FIFO read, ``B_CLK``             both       1.664      1.20
+  ====================================  =========  =========  =========
+
+  The lead is measured against the register that drives the port's
+  address. Sign-off's worst slacks through the two link-side ports in
+  C16, slow and fast corner:
+
+  ===================================  ==============  ==============
+  Path                                 func            bist
+  ===================================  ==============  ==============
+  Read data out of ``B_DOUT``, setup   +3.008, +7.323  +1.518, +5.833
+  Into the read port, hold             +0.156, +0.053  +0.156, +0.053
+  Into the write port, setup           +6.172, +7.543  +5.268, +6.943
+  Into the write port, hold            +0.156, +0.135  +0.156, +0.135
+  ===================================  ==============  ==============
+
 - The registers that drive ``bist_done``, ``bist_fail``, ``irq`` and
   ``in_afull`` take their clock about 2.0 ns ahead of the mean, since the
   tester and the host strobe these pins at the next edge and the pad's
@@ -294,6 +328,14 @@ repaired only afterwards:
   ``in_afull``'s register, on the input link's clock, stays where it is,
   because its domain's tree is local and a feed to the pad would cost more
   than the wire saves, and the cells on its way to the pad are sized up.
+- Each link domain's clock mux is the single-drive cell of the RTL's
+  ``clock_mux`` wrapper, which the placer leaves among the domain's logic,
+  several hundred um from the domain's root buffers. It takes the
+  double-drive cell (``sg13g2_mux2_2``) and a ``buf_16`` beside it that
+  drives those buffers. Driving them itself, the input domain's mux took
+  0.96 ns with 0.98 ns of slew at the slow corner, and C15 missed hold on
+  the input capture by 0.10 ns; with the buffer (C16) it takes 0.33 ns
+  (``runs/chip_route_6.rst``).
 - The input capture registers and the output registers of each link hang
   at the root of their domain, right behind its test clock mux, where the
   forwarded clock also leaves. The capture registers sit along the die's
