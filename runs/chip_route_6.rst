@@ -77,3 +77,42 @@ endpoints found):
 The input domain's mux again takes nearly a nanosecond, and the capture
 clock comes 0.3 ns after the data. C15's chip sign-off was stopped there,
 during DRC, since C16 ran beside it with the mux buffered.
+
+C16
+---
+
+C16's lane is byte-identical to C15's (the same commit's lane inputs),
+and signed off again with SIGNOFF PASS (setup +0.098 ns, hold +0.069 ns).
+At the chip, the flow's hold repair at global routing now finished (75
+endpoints found, 52 buffers, no RSZ-0064), and every timing item of the
+chip's sign-off passes in every mode and corner:
+
+==============  =====================  =====================
+Mode            Setup, slow / typ / fast   Hold, slow / typ / fast
+==============  =====================  =====================
+func            +0.472 / +1.810 / +2.289   +0.156 / +0.092 / +0.053
+shift           +16.355 / +17.809 / +18.614  +0.108 / +0.092 / +0.027
+bist            +0.472 / +2.064 / +2.869   +0.108 / +0.092 / +0.027
+==============  =====================  =====================
+
+``in_afull``'s strobe in ``bist`` rose from +0.145 ns (C14) to +0.440
+ns: the input domain's mux now takes 0.33 ns and its buffer 0.17 ns, and
+``in_afull``'s register takes its clock at 2.37 ns instead of 2.61 ns.
+C14's fall from C12's +0.266 ns to +0.145 ns on that strobe was the same
+mux driving the domain's root; C12's path reports were not kept, so the
+two runs' mux delays cannot be compared.
+
+One item failed: the antenna check found one net,
+``u_core/u_span_fifo/ram_read_data[44]``, whose Metal2 piece at
+``u_span_fifo/u_ram/u_bist/_308_/D`` (a ``nor4_1``) has an area ratio of
+220.52 against 200. The net runs 476 um from its register at (577, 1988)
+um to the memory test's compare logic at (1053, 1985) um. The flow's
+repair after detailed routing had found it and put a diode beside the
+gate in each of its five rounds (``ANTENNA_125`` and ``ANTENNA_136`` to
+``139``), but the router joined the diodes to the net above Metal2, so
+they do not count for the gate's Metal2 piece and the ratio stayed at
+220.52. A repair with a 20% margin after global routing, tried from C16's
+tree, found no violation there, since the global router's estimate of the
+net's Metal2 is shorter, and it was stopped before detailed routing. The
+net still needs a fix that the sign-off run confirms; it is the only
+failing item of C16.
