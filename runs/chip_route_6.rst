@@ -109,9 +109,11 @@ One item failed: the antenna check found one net,
 um to the memory test's compare logic at (1053, 1985) um. The flow's
 repair after detailed routing had found it and put a diode beside the
 gate in each of its five rounds (``ANTENNA_125`` and ``ANTENNA_136`` to
-``139``), but the router joined the diodes to the net above Metal2, so
-they do not count for the gate's Metal2 piece and the ratio stayed at
-220.52. A repair with a 20% margin after global routing, tried from C16's
+``139``). The ratio stayed at 220.52 and its limit at 200, the limit for
+a piece with no diffusion (a diode's 2.0 um2 would raise it above 3,200),
+so the checker finds none of the diodes on the gate's Metal2 piece. We
+take it that the router reached them through a higher layer; the wires
+were not traced. A repair with a 20% margin after global routing, tried from C16's
 tree, found no violation there, since the global router's estimate of the
 net's Metal2 is shorter, and it was stopped before detailed routing. The
 net still needs a fix that the sign-off run confirms; it is the only
