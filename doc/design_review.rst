@@ -214,7 +214,7 @@ Layout review
 -------------
 
 A reading of the routed chip (runs C12 and C14) and of the flow scripts
-gave a third set of cases.
+gave a third set of cases, answered by runs C14 to C16.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +231,14 @@ gave a third set of cases.
        port 2.42 ns against 1.39 ns), though the plan has every macro
        clock pin about 1.0 ns ahead.
      - minor
-     - PENDING_P1
-     - PENDING_P1_RUN
+     - None needed. The lag was the clock script's reading, which takes
+       the latest clock at a pin, and for these ports that is
+       ``core_clk`` through the domain's clock mux. Timed one clock at a
+       time, the read port leads its registers by 0.64 ns (func) and
+       0.76 ns (bist), the write port by 0.93 and 1.03 ns.
+     - C16's sign-off: the ports' paths pass at both corners, the
+       weakest being hold into the read port (+0.053 ns, fast); table in
+       the floorplan's clock notes
    * - P2
      - The flow times the slow and fast corners in one session, its hold
        repair stops on paths that sign-off reads positive (RSZ-0064), and
@@ -251,8 +257,12 @@ gave a third set of cases.
      - The chip's worst setup fell from +0.266 ns (C12) to +0.145 ns (C14)
        at ``in_afull``'s strobe in ``bist`` with no recorded cause.
      - minor
-     - PENDING_P3
-     - PENDING_P3_RUN
+     - The input domain's clock mux, a single-drive cell, drove the
+       domain's root buffers with 1.0 ns of slew. Each link domain's mux
+       now takes the double-drive cell and a buffer beside it.
+     - C16's sign-off: ``in_afull`` in ``bist`` +0.440 ns, worst setup
+       +0.472 ns; C15 without the buffer missed hold on the input capture
+       by 0.10 ns (``runs/chip_route_6.rst``)
    * - P4
      - Scripts carried run history in their comments.
      - minor
