@@ -95,9 +95,12 @@ shift           +16.355 / +17.809 / +18.614  +0.108 / +0.092 / +0.027
 bist            +0.472 / +2.064 / +2.869   +0.108 / +0.092 / +0.027
 ==============  =====================  =====================
 
-``in_afull``'s strobe in ``bist`` rose from +0.145 ns (C14) to +0.440
-ns: the input domain's mux now takes 0.33 ns and its buffer 0.17 ns, and
-``in_afull``'s register takes its clock at 2.37 ns instead of 2.61 ns.
+``in_afull``'s strobe in ``bist`` reads +0.145 ns in C14, +0.271 ns in
+C15 and +0.440 ns in C16. In C15 the mux still took 0.91 ns with 0.98 ns
+of slew and the register's clock came at 2.53 ns; in C16 the mux takes
+0.33 ns and its buffer 0.17 ns, and the clock comes at 2.37 ns. C15's
+worst setup was +0.483 ns and C16's +0.472 ns, both elsewhere than
+``in_afull``.
 C14's fall from C12's +0.266 ns to +0.145 ns on that strobe was the same
 mux driving the domain's root; C12's path reports were not kept, so the
 two runs' mux delays cannot be compared.

@@ -274,6 +274,45 @@ standard-cell area without fill.
      - 482,892
      - 72.1%
      - `C14 <chip_route_5.rst>`_
+   * - L8
+     - c23edfd
+     - lane
+     - routed
+     - +0.098
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0; DRC passes
+     - 11,123
+     - 180,879
+     - 76.5%
+     - `C15 and C16 <chip_route_6.rst>`_
+   * - C15
+     - c23edfd
+     - chip
+     - routed
+     - +0.483
+     - 0
+     - -0.101 / +0.068
+     - 0
+     - 0 (router); stopped during DRC
+     - not read
+     - not read
+     - not read
+     - `C15 <chip_route_6.rst>`_
+   * - C16
+     - ca30b4e
+     - chip
+     - routed
+     - +0.472
+     - 0
+     - +0.108 / +0.027
+     - 0
+     - C16_DRC
+     - 28,665
+     - 482,964
+     - 72.1%
+     - `C16 <chip_route_6.rst>`_
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).
