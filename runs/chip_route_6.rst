@@ -99,8 +99,8 @@ bist            +0.472 / +2.064 / +2.869   +0.108 / +0.092 / +0.027
 C15 and +0.440 ns in C16. In C15 the mux still took 0.91 ns with 0.98 ns
 of slew and the register's clock came at 2.53 ns; in C16 the mux takes
 0.33 ns and its buffer 0.17 ns, and the clock comes at 2.37 ns. C15's
-worst setup was +0.483 ns and C16's +0.472 ns, both elsewhere than
-``in_afull``.
+worst setup was +0.483 ns and C16's +0.472 ns, both in the formatter
+(``u_formatter/head[1]`` to ``length_ok[11]`` in C16), no longer at a pin.
 C14's fall from C12's +0.266 ns to +0.145 ns on that strobe was the same
 mux driving the domain's root; C12's path reports were not kept, so the
 two runs' mux delays cannot be compared.
