@@ -87,20 +87,30 @@ At the chip, the flow's hold repair at global routing now finished (75
 endpoints found, 52 buffers, no RSZ-0064), and every timing item of the
 chip's sign-off passes in every mode and corner:
 
-==============  =====================  =====================
-Mode            Setup, slow / typ / fast   Hold, slow / typ / fast
-==============  =====================  =====================
-func            +0.472 / +1.810 / +2.289   +0.156 / +0.092 / +0.053
-shift           +16.355 / +17.809 / +18.614  +0.108 / +0.092 / +0.027
-bist            +0.472 / +2.064 / +2.869   +0.108 / +0.092 / +0.027
-==============  =====================  =====================
+======  ============================  ==========================
+Mode    Setup, slow / typ / fast      Hold, slow / typ / fast
+======  ============================  ==========================
+func    +0.472 / +1.810 / +2.289      +0.156 / +0.092 / +0.053
+shift   +16.355 / +17.809 / +18.614   +0.108 / +0.092 / +0.027
+bist    +0.472 / +2.064 / +2.869      +0.108 / +0.092 / +0.027
+======  ============================  ==========================
+
+These are register and macro pins; the pin strobes are given below.
+DRC passes (0 violations, the lanes as black boxes proven by L8), LVS
+passes 25 of 25, IR drop is 0.915% (VDD) and 0.930% (VSS), and power is
+144.76 mW on the bench workload. The whole sign-off is in
+``runs/signoff_ingoda_chip_c16.txt``: 29 checks pass, and antenna and
+record fail.
 
 ``in_afull``'s strobe in ``bist`` reads +0.145 ns in C14, +0.271 ns in
 C15 and +0.440 ns in C16. In C15 the mux still took 0.91 ns with 0.98 ns
 of slew and the register's clock came at 2.53 ns; in C16 the mux takes
 0.33 ns and its buffer 0.17 ns, and the clock comes at 2.37 ns. C15's
-worst setup was +0.483 ns and C16's +0.472 ns, both in the formatter
-(``u_formatter/head[1]`` to ``length_ok[11]`` in C16), no longer at a pin.
+worst register-to-register setup was +0.483 ns and C16's +0.472 ns,
+both in the formatter (``u_formatter/head[1]`` to ``length_ok[11]`` in
+C16). ``in_afull``'s strobe is still C16's worst setup item, at +0.440 ns,
+which the record check reads as a move of 0.295 ns from C14's +0.145 ns,
+over its 2% of the period (0.17 ns).
 C14's fall from C12's +0.266 ns to +0.145 ns on that strobe was the same
 mux driving the domain's root; C12's path reports were not kept, so the
 two runs' mux delays cannot be compared.

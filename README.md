@@ -9,105 +9,105 @@ engine. It is a full chip in IHP SG13G2 at 117.5 MHz: a 72-pad ring, four
 compositing lanes hardened as one partition (`ingoda_lane`), eight SRAMs,
 SPI control, scan and memory BIST.
 
-![Chip after routing (run C14)](runs/ingoda_chip_final.png)
+![Chip after routing (run C16)](runs/ingoda_chip_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit aac7c90
-(doc/spec.rst, "RTL freeze and outline"). The compositing lane is **signed
-off**: `signoff run signoff/ingoda_lane.toml` gave SIGNOFF PASS on commit
-df21dac with the layout of run L7 (`runs/signoff_ingoda_lane.txt`). The
-chip's fifth pass, run C14 (flow of commit 37afa94, `runs/chip_route_5.rst`,
-the layout in `build/` and in the picture above), reached GDS with seal
-ring and fill. Its complete sign-off on commit de9e2f7
-(`runs/signoff_ingoda_chip_c14.txt`) passes every timing item in every
-mode and corner (setup +0.145 ns, hold +0.038 ns), clock slew, LVS,
-electrical, equivalence, the RTL comparison, crossings, gate-level
-simulation, IR drop, power, bench, coverage and mutants, and DRC, with
-each lane a black box proven by the lane's own sign-off. It ended SIGNOFF
-OPEN with 29 checks passed: the one item left open then was the routing
-check's top layer, which counted the chip's 50 signal ports, each a bond
-pad on TopMetal2. The chip's limits now hold only the top supply layer in
-that check, and `make top-layer` is the chip's measurement of the
-signal-layer rule (no signal or clock wire above Metal5; it passes on
-C14). The pending list is empty.
+(doc/spec.rst, "RTL freeze and outline"). Both levels were built from an
+empty build folder with `make signoff` on commit ca30b4e (runs L8 and C16,
+`runs/chip_route_6.rst`). The compositing lane is **signed off**:
+`signoff run signoff/ingoda_lane.toml` gave SIGNOFF PASS on its layout
+(run L8, `runs/signoff_ingoda_lane.txt`), and three builds of the lane
+(C15, C16 and one beside them) came out byte for byte the same. The chip,
+run C16 (`runs/signoff_ingoda_chip_c16.txt`), passes every timing item in
+every mode and corner (setup +0.440 ns, hold +0.027 ns), DRC, LVS, IR
+drop, power, equivalence, the RTL comparison, crossings, gate-level
+simulation, bench, coverage and mutants, 29 checks in all, and ends
+SIGNOFF FAIL on two: one antenna net, whose Metal2 piece at a memory-test
+gate has an area ratio of 220.5 against 200 after the flow's five rounds
+of diode repair, and the record check, since C16's figures moved from
+C14's. The own flat timing across both levels misses hold by 0.017 ns at
+the fast corner in the test modes. C16's layout is in the build cache and in the
+picture above.
 
 ## Targets
 
-Figures from commit de9e2f7 (run C14) unless the row names another run.
+Figures from commit ca30b4e (runs L8 and C16) unless the row names another
+run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | lane +0.101 ns (all modes); chip +0.145 ns in every mode, test-mode pin strobes included (worst: `in_afull` in `bist`) | sign-off, runs L7 and C14 |
-| Hold at slow and fast | 0 | lane +0.070 ns (fast); chip +0.093 ns (slow) and +0.038 ns (fast) | sign-off, runs L7 and C14 |
+| Core clock, slow corner | 8.51 ns | lane +0.098 ns (all modes); chip +0.440 ns in every mode, test-mode pin strobes included (worst: `in_afull` in `bist`; registers +0.472 ns) | sign-off, runs L8 and C16 |
+| Hold at slow and fast | 0 | lane +0.069 ns (fast); chip +0.108 ns (slow) and +0.027 ns (fast) | sign-off, runs L8 and C16 |
 | Cycles per run, 16 objects | 4.0 | 4.000 | bench `workload` |
 | Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
 | Edge latency | 21 cycles | 21 at the pins, an upper bound that holds 3 cycles of output-link wait; 18 in the pipeline (`make latency`) | bench `latency` |
 | Memory test cycles | 12,000 | 5,130 | bench `bist` |
-| Mutants | 85% and 70% | chip 27 of 30 (90%), 20 of 20; lane 27 of 30, 16 of 20 | sign-off, runs C14 and L7 |
-| Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | sign-off, runs C14 and L7 |
+| Mutants | 85% and 70% | chip 27 of 30 (90%), 20 of 20; lane 27 of 30, 16 of 20 | sign-off, runs C16 and L8 |
+| Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | sign-off, runs C16 and L8 |
 | Starting utilization | 56% | 56.02% (floorplan check) and 55.82% (`make utilization`, which counts tie cells as synthesized) | doc/floorplan.rst |
-| Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane, synthesized); 28,644 at the chip level once routed | doc/spec.rst, `scripts/count_cells.py`, run C14 |
-| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip 0.92% (VDD), 0.94% (VSS) | sign-off, runs L7 and C14 |
-| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C14 |
-| DRC, LVS, antennas | clean | lane clean; chip antennas pass, routing 0 violations, LVS 25 of 25, DRC passes (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS) | runs L7 and C14 |
-| Gate-level simulation | passes | lane and chip pass (24 of 24 items) | sign-off, runs L7 and C14 |
+| Standard cells | about 30,000 | 56,830 at LANES = 4 (20,438 chip level, 9,098 per lane, synthesized); 28,665 at the chip level once routed | doc/spec.rst, `scripts/count_cells.py`, run C16 |
+| Die area | at most 7,316,000 um2 | 7,315,943 um2 (2704.80 um square) | sign-off goals, run C16 |
+| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip 0.915% (VDD), 0.930% (VSS) | sign-off, runs L8 and C16 |
+| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C16 |
+| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS 25 of 25, antennas 1 net over (220.5 against 200) | runs L8 and C16 |
+| Signal routing on Metal1 to Metal5 | no signal wire above Metal5 | chip: 27,362 nets, none above Metal5, 50 port pins on bond pads; lane: sign-off routing passes | `make top-layer` (chip), sign-off routing (lane) |
+| Gate-level simulation | passes | lane 8 of 8 and chip 24 of 24 items | sign-off, runs L8 and C16 |
 
 ## Closed and open
 
 Closed:
-- Specification, interface, floorplan, verification plan and design
-  review table in `doc/`, with every review case fixed and its bench run
-  passing.
+- Specification, interface, floorplan, verification plan, test and
+  integration notes and the design review table in `doc/`, with every
+  review case answered by its test or run.
 - Full RTL of every unit at full size, the reference model and the
   self-checking chip testbench; all twelve runs pass, and coverage and
   mutants pass, all in CI.
 - RTL freeze, and the chip outline derived from the frozen netlist at 56%.
-- Scan stitching by location (eight chains, eight segments in each lane),
-  the clock trees with the SRAM clock lead in the lane, routing and GDS of
-  the lane, and its sign-off in `func`, `shift` and `bist` at the slow,
-  typical and fast corners, which passes every check.
-- The chip to GDS with seal ring and fill (run C14, every chip stage on 8
-  threads and every lane stage on 6, pinned in the Makefile; `make layout`
-  builds it from a clean build directory). Its clock plan puts the SPI test
-  clock mux beside the clock pads and the early pad registers beside their
-  pads, moves the registers that the tree builder hung on branch nets to
-  leaves, and feeds the early registers' other loads through a delay cell.
-  That closed C12's hold miss from `bist_done` (-0.033 ns) and its clock
-  slew miss (209 ps at typical).
-- A rebuild of both levels with `make layout` from a clean build folder
-  (commit 9028ec7, 86 minutes) repeats the lane exactly up to global
-  routing. The detailed router lays some wires differently, yet the
-  rebuilt lane signs off again and the rebuilt chip passes every timing,
-  LVS and layout check but DRC, which was not run on it
-  (`runs/chip_route_5.rst`).
-- The chip's sign-off in `func`, `shift` and `bist` at all three corners
-  (run C14): setup, hold, clocks, electrical, the pin strobes, DRC, LVS,
-  antennas, IR drop, power, equivalence, crossings and gate-level
-  simulation, recorded in `runs/signoff.csv`. C12's DRC markers inside the
-  lanes came from the sign-off's copy of a lane, which it does not count
-  once the lane's own sign-off has passed (`runs/chip_route_5.rst`).
-- Own checks, each seen failing on its bad input: floorplan, starting
-  utilization, macro pins, scan balance, scan shift, supply current,
-  four-state reset simulation, internal latency, flat timing, the chip's
-  density fill, the top-layer check and the lane inside the chip's GDS
-  (`doc/checks.rst`). On C14 utilization, macro pins, scan balance, scan
-  shift, supply current, top layer, density, the lane in the chip's GDS
-  and flat timing pass (flat setup +0.113 ns and hold +0.020 ns over both
-  levels).
+- The lane: routing, GDS and sign-off in `func`, `shift` and `bist` at the
+  slow, typical and fast corners, every check passing (run L8).
+- Repeatable builds: at its pinned thread count the lane builds byte for
+  byte the same through detailed routing, once the scan stitch's tie
+  cells leave in name order (`runs/route_repeat.rst`).
+- The chip to GDS with seal ring and fill from an empty build folder, with
+  the clock plan in the floorplan's clock notes. Each link domain's clock
+  mux now drives its root through a buffer, which closed the input
+  capture's hold (C15 missed it by 0.10 ns) and the flow's hold repair at
+  global routing.
+- The flow times both corners in one session; that reads every slack as
+  sign-off does except the forwarded clock's, which the flow therefore
+  leaves out (`runs/flow_corners.rst`). The scan inputs' setup is timed in
+  the flow again.
+- Hand-off views (`make handoff`), the scan chain order file, the test
+  description, the integration notes and the results document's
+  generator.
 
 Open (see `runs/` and the verification plan):
-- A complete sign-off of both levels from one clean `make signoff` has
-  not run yet; C14's sign-off predates the chip's revised routing limits.
+- The chip's antenna item: one net (`u_core/u_span_fifo/ram_read_data[44]`)
+  breaks the Metal2 ratio at one gate, and the diodes that the flow put
+  beside it do not reach that Metal2 piece. The chip is therefore not
+  signed off, and the clean `make signoff` must run again with a fix.
+- The record check compared with C14's figures, and C16's worst setup
+  (+0.440 against +0.145 ns) and its count of excepted endpoints moved
+  beyond their tolerance. `runs/signoff.csv` now holds C16's timing and
+  exception figures, recorded with `--record` on the slack, exceptions and
+  record checks; its other figures are C14's, which C16 matched within
+  2%. A record check that passes needs the next full run.
+- Flat timing across both levels (`make flat-timing`) misses hold by
+  0.017 ns at the fast corner in `shift` and `bist`, on the output FIFO's
+  read pointer into its first synchronizer stage, where the chip's
+  sign-off reads +0.027 ns; the 44 ps between the two views is not traced.
+  With the domain mux buffered, the output domain's registers take
+  `core_clk` earlier in the test modes (1.160 against 1.398 ns there).
 - The post-route repair (`make ingoda_chip-eco`, `flow/scripts/route_eco.tcl`)
-  is not part of `make layout`, which C14 did not need; its trial on a bad
-  copy of the lane is in `runs/route_eco_trial.rst`.
+  is not part of `make layout`; its trial on a bad copy of the lane is in
+  `runs/route_eco_trial.rst`.
 - The chip is 1.9 times the planned 30,000 cells (doc/spec.rst, "Size and
   lane count"); LANES stays at 4 because three lanes miss the throughput.
 - Three surviving chip mutants without a test (listed with their reasons
-  in the verification plan); the memory test's address-order mutant is
-  now caught by a March C- order check in the macro models.
-- The output FIFO's read-port clock pins lag the out_clk registers and the
-  span FIFO's write-port pins sit at the in_clk mean: no tree net reaches
-  them earlier (runs C8 to C14).
+  in the verification plan).
+- The clock script reads a FIFO port's arrival as the latest clock at the
+  pin, so its log reports a lag at the link-side ports that sign-off does
+  not see (floorplan clock notes).
 
 ## Build and test
 
