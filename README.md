@@ -139,6 +139,28 @@ REPORT_STAGE=6_final` for a stage's figures and picture, and the own
 checks in `mk/`. Results go to `build/`, which may be a link to a cache
 folder.
 
+## Hand-off views
+
+`make handoff` writes, from the finished build and its sign-off output,
+into `build/handoff/` with a `MANIFEST.txt` of sizes and SHA-256 sums:
+
+| View | `ingoda_chip` | `ingoda_lane` |
+|---|---|---|
+| GDS | with seal ring and fill | `6_final.gds` |
+| LEF | outline and bond pads (`write_abstract_lef`) | the partition's abstract |
+| Liberty, slow, typical and fast | written at the chip's pins, one corner a session | the partition's views |
+| Verilog | the final netlist, lanes as instances | the final netlist |
+| SPEF | each extraction corner of sign-off | each extraction corner of sign-off |
+| SDC | `func`, `shift` and `bist` as sign-off reads them, flattened, and the project's files | the same |
+| Scan | chain order file (`make scan-order`) | |
+
+The netlists are those that the SPEF annotates in full, antenna diodes
+included. The chip's Liberty model carries no arc from `out_clk` to
+`out_clk_fwd`, and its LEF covers every used layer with obstruction. On
+C16 the target ran in under three minutes and wrote 87 files (367 MB).
+`doc/results.rst` is written by `make results-doc` from one build's
+sign-off and own-check outputs; it now holds runs L8 and C16.
+
 ## Layout of the repository
 
 | Folder | Contents |
