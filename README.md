@@ -130,7 +130,10 @@ four-state simulation and the latency check, each with its bad case).
 `make signoff` builds both levels from a clean checkout to GDS (`make
 layout`: the lane, its views from the routed lane, the chip, and the
 chip's seal ring and fill), then runs `signoff run` on each level and
-every own check with its bad case. Each flow stage (`make
+every own check with its bad case. On commit ca30b4e it ran in 189
+minutes from an empty build folder and ended in failure, on the chip's
+antenna and record items and on flat timing; every other check and every
+bad case gave the expected result (runs L8 and C16). Each flow stage (`make
 ingoda_lane-place`, `make ingoda_chip-route` and so on) keeps a stamp of
 its inputs' content and is cleaned and run again when that changes. Other
 targets: `make abstract` (the lane's LEF and Liberty, one corner a
