@@ -131,3 +131,39 @@ tree, found no violation there, since the global router's estimate of the
 net's Metal2 is shorter, and it was stopped before detailed routing. The
 net still needs a fix that the sign-off run confirms; it is the only
 failing item of C16.
+
+Own checks on C16
+-----------------
+
+``make signoff`` ran every own check on C16 and each bad case. All passed,
+and every bad case failed as it must, except flat timing across both
+levels, which misses hold at the fast corner in ``shift`` and ``bist``:
+
+=====  ======  =========  =========  =========  =========
+Mode   Corner  Setup WNS  Hold WNS   Hold TNS   Lane skew
+=====  ======  =========  =========  =========  =========
+func   slow    0.198      0.124      0.000      0.048
+func   fast    3.829      0.044      0.000      0.026
+shift  slow    16.310     0.050      0.000      -0.194
+shift  fast    18.592     -0.017     -0.077     -0.094
+bist   slow    0.198      0.050      0.000      -0.194
+bist   fast    2.847      -0.017     -0.077     -0.094
+=====  ======  =========  =========  =========  =========
+
+The worst path runs from ``u_out_fifo/u_read_port/read_gray[7]`` into
+``g_read_sync[7].u_sync/stage1``, which is a crossing in ``func`` and a
+``core_clk`` path in the test modes. The launching register takes
+``core_clk`` through the output domain's mux, now buffered, at 1.160 ns,
+and the capturing one at 1.398 ns. The chip's sign-off times the same
+path at +0.027 ns. The 44 ps between the two views were not traced.
+
+Not done
+--------
+
+- The antenna net needs a fix in the flow, and then a clean ``make
+  signoff`` again; until then the chip is not signed off.
+- The flat hold miss needs a cause, and a delay on that path or a later
+  clock for the output domain in the test modes.
+- A second build of the chip at one commit, to show that the chip repeats
+  as the lane does, was started beside C15 and stopped to make room for
+  C16.
