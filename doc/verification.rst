@@ -68,7 +68,11 @@ before the window in which the interface guarantees a word at the pins
 (5.5 ns to 9.0 ns after that edge), which the RTL and the netlists without
 delays cannot show; a simulation with layout delays would have to sample
 inside the window. In ``bist`` mode the
-host runs on ``core_clk``, as the chip's input domain does.
+host runs on ``core_clk``, as the chip's input domain does. The bench
+changes ``rst_n`` with ``core_clk`` running, in ``bist`` mode at random
+times, and the scan shift bench releases it on a falling edge, although a
+tester changes it only with the clock stopped; the benches therefore try a
+harder case than the test procedure allows, but not the allowed one.
 
 The host starts a packet only while ``in_afull`` has been high for at most
 ``afull_lag`` cycles. The default of 8 is the latest that the interface
