@@ -126,9 +126,11 @@ gate in each of its five rounds (``ANTENNA_125`` and ``ANTENNA_136`` to
 a piece with no diffusion (a diode's 2.0 um2 would raise it above 3,200),
 so the checker finds none of the diodes on the gate's Metal2 piece. We
 take it that the router reached them through a higher layer; the wires
-were not traced. A repair with a 20% margin after global routing, tried from C16's
-tree, found no violation there, since the global router's estimate of the
-net's Metal2 is shorter, and it was stopped before detailed routing. The
+were not traced. After global routing the checker reads that gate's Metal2 ratio at
+101.9, less than half of what the detailed router laid. A repair with a
+20% margin after global routing, tried from C16's tree, therefore found no
+violation, and it was stopped before detailed routing; a margin that
+catches this net would have to exceed 100%. The
 net still needs a fix that the sign-off run confirms; it is the only
 failing item of C16.
 
