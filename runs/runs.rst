@@ -308,7 +308,7 @@ standard-cell area without fill.
      - 0
      - +0.108 / +0.027
      - 0
-     - C16_DRC
+     - 0 (router); DRC passes
      - 28,665
      - 482,964
      - 72.1%

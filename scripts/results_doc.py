@@ -604,10 +604,8 @@ class Document:
             "Its current is OpenSTA's power at the fast corner with every net but the clocks toggling",
             "in half the ``core_clk`` cycles, and the chip counts each lane at the current of the lane's",
             "own run.",
-            "The check prints its table and writes only the lane's total current, so its output is",
-            "read from a saved log of each level, for example",
-            "``make supply-current-ingoda_lane > build/checks/supply_current/ingoda_lane.log``.",
-            "A log of the chip's run may hold the lane's run ahead of it."))
+            "Each level's run keeps its table in ``build/checks/supply_current/LEVEL.log``,",
+            "which is read here, and the lane's run also writes the lane's total current."))
         folder = self.args.build / "checks" / "supply_current"
         lane_file = self.inputs.find("supply_current", folder / "ingoda_lane.current")
         if lane_file is not None:
