@@ -59,9 +59,9 @@ clean-platform:
 # views, from the clock tree on the lane's insertion delay, and at the end
 # the lane's GDS.
 scripts_ingoda_lane = scan_replace lane_macro rows lane_pdn lane_supply_pins lane_pins fastroute \
-	scan_stitch global_connect post_cts
+	scan_stitch global_connect post_cts antenna_eco
 scripts_ingoda_chip = chip_pads scan_replace chip_macros rows chip_pdn chip_fastroute chip_global_place scan_stitch \
-	chip_scan_stitch global_connect post_cts chip_clocks chip_scan_hold chip_global_route lane_diodes
+	chip_scan_stitch global_connect post_cts chip_clocks chip_scan_hold chip_global_route lane_diodes antenna_eco
 # The chip's stages read only the hook scripts that they source (a stage's
 # stamp also holds the one before it, so a change still reaches every later
 # stage); the lane's stages read all of its scripts.
@@ -69,7 +69,7 @@ chip_scripts_synth =
 chip_scripts_floorplan = chip_pads scan_replace chip_macros rows chip_pdn global_connect
 chip_scripts_place = chip_global_place scan_stitch chip_scan_stitch chip_fastroute global_connect
 chip_scripts_cts = post_cts chip_clocks chip_scan_hold global_connect
-chip_scripts_route = chip_global_route chip_fastroute lane_diodes global_connect
+chip_scripts_route = chip_global_route chip_fastroute lane_diodes global_connect antenna_eco
 chip_scripts_finish =
 stage_scripts = $(if $(and $(filter ingoda_chip,$(1)),$(2)),$(chip_scripts_$(2)),$(scripts_$(1)))
 level_inputs = rtl/*.sv designs/$(1).json constraints/$(1)/*.sdc flow/$(1)/config.mk \
