@@ -374,6 +374,31 @@ pin 0.2 of a period after ``core_clk``, and its synchronizer takes
 ``core_clk`` through the output domain's tree, while the function cuts
 hold from the pin, so repair never sees that path.
 
+The same script keeps 0.15 ns of hold on the D pin of every synchronizer's
+first stage (instances matching ``*_sync*/stage1*``). Those paths are timed
+for hold only in the test modes, where the source register's domain takes
+``core_clk`` through its clock mux and a tree of its own: in run C16 the
+output FIFO's read pointer left at 1.16 ns and its synchronizers in the
+core took the edge at 1.40 ns (fast corner). The placement estimate after
+the tree read the worst of them at +0.056 ns, sign-off at +0.027 ns and the
+flat timing at -0.017 ns. The two routed views differ by about 20 ps on
+each of the launch and capture trees; the cause of that was not traced.
+Setup across a crossing is bounded by the core period, so the delay cell
+costs nothing there.
+
+Antenna repair after routing
+----------------------------
+
+At the end of the detailed-route stage, after the router's own diode
+rounds, ``flow/scripts/antenna_eco.tcl`` reads ``check_antennas`` again.
+Each gate still in breach takes the next drive of its cell, about twice the
+gate area, or a ``sg13g2_buf_4`` beside it where the cell has no larger
+drive. Every other cell stays locked while the changed ones are legalized,
+the nets on them are routed again, and the check repeats, up to six rounds.
+A diode does not serve there: the router may join it to the net through a
+higher metal, off the piece that the gate sees while that metal is etched,
+as on the one net of run C16 (``runs/antenna_eco_trial.rst``).
+
 Seal ring and fill
 ------------------
 
