@@ -4,6 +4,8 @@
 
 RESULTS_DOC := doc/results.rst
 RESULTS_ALLOW_MISSING ?=
+# Folder of each level's sign-off output, if not build/signoff (a --release run's --out)
+RESULTS_SIGNOFF ?=
 
 # The runs are named on the command line, because the build folder does not
 # record them, for example
@@ -13,4 +15,5 @@ results-doc:
 	@test -n "$(RESULTS_CHIP_RUN)" -a -n "$(RESULTS_LANE_RUN)" -a -n "$(RESULTS_COMMIT)" || \
 	  { echo "results-doc needs RESULTS_CHIP_RUN, RESULTS_LANE_RUN and RESULTS_COMMIT"; exit 1; }
 	python3 scripts/results_doc.py --build build --run-chip $(RESULTS_CHIP_RUN) --run-lane $(RESULTS_LANE_RUN) \
-	  --commit $(RESULTS_COMMIT) $(addprefix --allow-missing ,$(RESULTS_ALLOW_MISSING)) --out $(RESULTS_DOC)
+	  --commit $(RESULTS_COMMIT) $(addprefix --signoff ,$(RESULTS_SIGNOFF)) \
+	  $(addprefix --allow-missing ,$(RESULTS_ALLOW_MISSING)) --out $(RESULTS_DOC)

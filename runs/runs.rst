@@ -313,6 +313,32 @@ standard-cell area without fill.
      - 482,964
      - 72.1%
      - `C16 <chip_route_6.rst>`_
+   * - L9
+     - 15b6b76
+     - lane
+     - routed
+     - +0.098
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0; DRC passes
+     - 11,123
+     - 180,879
+     - 76.5%
+     - `C17 <chip_route_7.rst>`_ (equal to L8)
+   * - C17
+     - 15b6b76
+     - chip
+     - routed
+     - +0.497
+     - 0
+     - +0.136 / +0.054
+     - 0
+     - 0 (router); DRC passes
+     - 28,683
+     - 483,178
+     - 72.1%
+     - `C17 <chip_route_7.rst>`_
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

@@ -349,7 +349,7 @@ class Document:
     def __init__(self, args, inputs):
         self.args = args
         self.inputs = inputs
-        self.signoff = {level: args.build / "signoff" / level for level in LEVELS}
+        self.signoff = {level: (args.signoff or args.build / "signoff") / level for level in LEVELS}
         self.reports = {level: Report(self.find_report(level)) for level in LEVELS}
         self.runs = {"ingoda_lane": args.run_lane, "ingoda_chip": args.run_chip}
         self.lines = []
@@ -401,10 +401,11 @@ class Document:
             ranked = sorted(statuses.items(),
                             key=lambda entry: (order.index(entry[0]) if entry[0] in order else len(order), entry[0]))
             summary = ", ".join(f"{number} {status}" for status, number in ranked)
-            rows.append([literal(level), self.runs[level], f"**{text(report.verdict)}**", summary,
+            bars = "release" if report.data.get("release") is True else "plain"
+            rows.append([literal(level), self.runs[level], f"**{text(report.verdict)}**", summary, bars,
                          text(report.data.get("version", "not given"))])
         self.add(table(self.caption("Sign-off verdicts"),
-                       ["Level", "Run", "Verdict", "Checks", "Sign-off version"], rows))
+                       ["Level", "Run", "Verdict", "Checks", "Bars", "Sign-off version"], rows))
         if self.inputs.absent:
             self.add(paragraph("These inputs were missing from the build and were allowed to be, so their",
                                f"tables say {NOT_RUN}:"))
@@ -416,7 +417,15 @@ class Document:
             build = build.absolute().relative_to(ROOT)
         except ValueError:
             pass
-        words = ["python3", "scripts/results_doc.py", "--build", str(build), "--run-chip", self.args.run_chip,
+        words = ["python3", "scripts/results_doc.py", "--build", str(build)]
+        if self.args.signoff is not None:
+            signoff = self.args.signoff
+            try:
+                signoff = signoff.absolute().relative_to(ROOT)
+            except ValueError:
+                pass
+            words += ["--signoff", str(signoff)]
+        words += ["--run-chip", self.args.run_chip,
                  "--run-lane", self.args.run_lane, "--commit", self.args.commit]
         for name in self.args.allow_missing:
             words += ["--allow-missing", name]
@@ -812,6 +821,8 @@ class Document:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=Path, default=ROOT / "build", help="finished build folder")
+    parser.add_argument("--signoff", type=Path, default=None,
+                        help="folder of each level's sign-off output (default: BUILD/signoff)")
     parser.add_argument("--run-chip", required=True, help="name of the chip run, such as C14")
     parser.add_argument("--run-lane", required=True, help="name of the lane run, such as L7")
     parser.add_argument("--commit", required=True, help="commit of the runs, printed in every caption")
