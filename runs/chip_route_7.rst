@@ -73,3 +73,11 @@ across both levels now passes in every mode and corner; its worst hold is
 +0.037 ns (fast, ``shift`` and ``bist``), against -0.017 ns in C16, where
 the output FIFO's read pointer into its synchronizers was the worst path.
 ``make handoff`` on this build wrote 87 files (367.5 MB).
+
+Release run. ``signoff run --release`` on the chip, on the same build with
+the project at commit c9799ef (``--out build/signoff_release/ingoda_chip``,
+8 threads, 20 minutes beside the lane's release run), gave SIGNOFF PASS,
+31 checks, the record check against the renewed file included
+(``signoff_ingoda_chip_release.txt``). At the release bars sign-off leaves
+the kit's extra DRC rules out for a design of over 10,000 cells: its DRC
+ran 591 rules, where the plain run had run 863; both found 0 violations.

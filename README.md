@@ -11,7 +11,7 @@ SPI control, scan and memory BIST.
 
 ![Chip after routing (run C17)](runs/ingoda_chip_final.png)
 
-Both levels are **signed off**. The RTL is frozen at commit aac7c90
+Both levels are **signed off** (SIGNOFF PASS with the release bars). The RTL is frozen at commit aac7c90
 (doc/spec.rst, "RTL freeze and outline"). Both levels were built from an
 empty build folder in a fresh clone with `make signoff` on commit 15b6b76
 (runs L9 and C17, `runs/chip_route_7.rst`), in 176 minutes:
@@ -29,9 +29,13 @@ empty build folder in a fresh clone with `make signoff` on commit 15b6b76
 - Every own check passed and every bad case failed as expected, flat
   timing across both levels included (worst hold +0.037 ns).
 - On the same build, with the project at commit c9799ef, `signoff run
-  --release` gave SIGNOFF PASS on the lane
-  (`runs/signoff_ingoda_lane_release.txt`) and CHIP_RELEASE_VERDICT on the
-  chip (`runs/signoff_ingoda_chip_release.txt`).
+  --release` gave SIGNOFF PASS on both levels: the lane with 29 checks
+  (`runs/signoff_ingoda_lane_release.txt`) and the chip with 31, the
+  record check included (`runs/signoff_ingoda_chip_release.txt`). At the
+  release bars sign-off leaves out the kit's extra DRC rules on a design
+  of over 10,000 cells, so the release run's chip DRC ran 591 rules; the
+  plain run before it ran 863, with 0 violations as well.
+  `doc/results.rst` is written from the release run.
 
 Commits after 15b6b76 change only documents, run records,
 `runs/signoff.csv` and the results document's generator; the flow's
@@ -91,8 +95,9 @@ Closed:
 
 Open (see `runs/` and the verification plan):
 - The chip's plain sign-off in the clean run ended SIGNOFF FAIL on the
-  record count alone; the renewed `runs/signoff.csv` has not been through
-  a second clean `make signoff`.
+  record count alone. The renewed `runs/signoff.csv` passed in the
+  release run on the same build, but no second clean `make signoff` has
+  run at the release commit.
 - That the chip builds the same twice is not shown; only the lane's
   repeatability is.
 - The post-route repair of slew, capacitance and hold
