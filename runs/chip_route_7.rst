@@ -19,7 +19,8 @@ L9
 The lane's stage databases, ``5_2_route.odb`` and ``6_final.odb``, its
 netlist and its Liberty and LEF views are byte for byte those of L8 (SHA-1
 compared); the antenna stage found no violation and changed nothing. The
-GDS files differ in their date stamps. Sign-off gave SIGNOFF PASS, 29
+GDS files differ as files, and KLayout's layout comparison
+(``LayoutDiff``) finds L8's and L9's lane GDS identical. Sign-off gave SIGNOFF PASS, 29
 checks (``signoff_ingoda_lane.txt``): setup +0.098 ns, hold +0.069 ns.
 ``signoff run --release`` on the same build, with the project at commit
 c9799ef, also gave SIGNOFF PASS (``signoff_ingoda_lane_release.txt``).
