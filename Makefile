@@ -189,6 +189,7 @@ ci:
 	$(MAKE) --no-print-directory utilization utilization-bad macro-pins macro-pins-bad CHECK_STAGE=1_2_yosys
 	$(MAKE) --no-print-directory scan-balance-ingoda_lane scan-balance-bad-lane CHECK_STAGE=3_place
 	$(MAKE) --no-print-directory fourstate fourstate-bad latency latency-bad
+	$(MAKE) --no-print-directory handoff-lib-bad
 
 # Sign-off
 # Both levels from their sources to GDS, the lane's views from its routed

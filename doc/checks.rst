@@ -694,3 +694,30 @@ leaves the geometry as it is. The bad case ``tests/cases/gds/lane_bad.py``
 writes a copy of the lane's GDS with one Metal2 shape of the lane's wiring
 removed and one cell moved by a site, and ``make lane-in-chip-bad`` passes
 when the check names the layer and both instances.
+
+Hand-off Liberty arcs
+---------------------
+
+``make handoff`` ends with ``scripts/handoff_liberty.py check`` on the six
+Liberty views in ``build/handoff/`` (lane and chip, slow, typical and
+fast). It fails on an arc whose related pin is the pin itself, on a
+negative ``cell_rise`` or ``cell_fall`` in any arc that is not a
+constraint (setup, hold, recovery, removal and the clock tree path
+attributes may be negative and are not read), and unless ``out_clk_fwd``
+has exactly one arc, combinational and positive-unate from ``out_clk``.
+The same script's ``forward`` command writes that arc into each chip model
+after its timing session (doc/integration.rst, "Timing models").
+
+Its bad case, ``make handoff-lib-bad`` in ``make ci``, is
+``tests/cases/handoff/forward_self.lib``: a small library written by hand
+in the pattern that the timing generator gave for run C17 (``out_clk_fwd``
+timed from itself, with a negative rise delay after the falling edge), plus
+an output with a negative delay and an input with a negative setup value,
+which must pass. The check must report the five lines of
+``forward_self.expected``. On C17's build, before the hand-off was changed,
+the same check read the chip's slow view and the three lane views and
+failed on the slow view four times: two arcs from the pin itself, the
+negative rise delay (-4.71 ns) and no arc from ``out_clk``. After the
+change ``make handoff`` on that build wrote the arc into all three chip
+views and the six views passed.
+

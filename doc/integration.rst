@@ -327,6 +327,26 @@ Pin timing
 
 All figures are at the chip's pins and come from the chip's constraints.
 
+Timing models
+~~~~~~~~~~~~~
+
+The hand-off's Liberty models of the chip (``make handoff``, one per
+corner, each written in a timing session of its own in the functional
+mode) give each output its delay from its clock pin and each input its
+setup and hold, at the board's input transition (0.5 ns), with a table over
+the output load. Their delays are nominal: sign-off adds 5% either way for
+on-chip variation, and a board analysis that reads the models should do
+the same (at the slow corner, ``out_clk`` to ``out_clk_fwd`` at 10 pF is
+5.71 ns in the model and 6.00 ns in sign-off's timing of run C17).
+``out_clk_fwd`` is modelled as one combinational, positive-unate arc from
+``out_clk``, rise from the rising edge and fall from the falling edge; a
+board analysis creates its generated clock on ``out_clk_fwd`` from
+``out_clk``. The timing generator on its own times that pin from itself
+and gives it a negative rise delay after the falling edge, so the
+hand-off writes the model without that generated clock and rewrites the
+pin's arcs (``scripts/handoff_liberty.py``), whose check then reads all
+six views.
+
 Input link
 ~~~~~~~~~~
 

@@ -67,6 +67,8 @@ handoff: handoff-views scan-order
 	HANDOFF=$(HANDOFF) sta -no_init -no_splash -exit scripts/handoff_check_lib.tcl > $(HANDOFF_LOGS)/check_lib.log 2>&1 \
 	  || { cat $(HANDOFF_LOGS)/check_lib.log; exit 1; }
 	grep -v '^Warning' $(HANDOFF_LOGS)/check_lib.log
+	python3 scripts/handoff_liberty.py check $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/lib/$(level)_$(corner).lib)) \
+	  $(addprefix --forward ,$(HANDOFF_FORWARDED))
 	@lanes=$$(grep -c '^ *ingoda_lane ' $(HANDOFF)/ingoda_chip/verilog/ingoda_chip.v); \
 	  if [ "$$lanes" -eq 0 ] || grep -q '^module ingoda_lane\b' $(HANDOFF)/ingoda_chip/verilog/ingoda_chip.v; then \
 	    echo "handoff: the chip's netlist does not hold the lanes as instances"; exit 1; fi; \
@@ -114,13 +116,31 @@ handoff-lef: handoff-inputs
 # sessions also write its timing model: with several corners in one
 # session, write_timing_model gives the fast view the slow delays. The
 # project's SDC files of a mode are copied once, from the slow session.
+# The chip's models then get the forwarded clock's arc from its source
+# (scripts/handoff_liberty.py forward).
+HANDOFF_FORWARDED := out_clk_fwd=out_clk
+
 define handoff_session_rule
 .PHONY: handoff-$(1)-$(2)-$(3)
 handoff-$(1)-$(2)-$(3): handoff-inputs
 	@$$(call handoff_session,$(1),$(2),$(3),$(if $(filter ingoda_chip-func,$(1)-$(2)),$(HANDOFF)/$(1)/lib/$(1)_$(3).lib),$(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc,$(if $(filter slow,$(3)),$(HANDOFF)/$(1)/sdc/$(2)))
+$(if $(filter ingoda_chip-func,$(1)-$(2)),	$(foreach entry,$(HANDOFF_FORWARDED),python3 scripts/handoff_liberty.py forward $(HANDOFF)/$(1)/lib/$(1)_$(3).lib $(word 1,$(subst =, ,$(entry)));))
 endef
 
 HANDOFF_SESSIONS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level)-$(mode)-$(corner))))
 $(foreach session,$(HANDOFF_SESSIONS),$(eval $(call handoff_session_rule,$(word 1,$(subst -, ,$(session))),$(word 2,$(subst -, ,$(session))),$(word 3,$(subst -, ,$(session))))))
 
 handoff-views: handoff-copies handoff-lef $(addprefix handoff-,$(HANDOFF_SESSIONS))
+
+# The arc check must fail on a view that times the forwarded clock from
+# itself, with a negative delay, as write_timing_model gives it with the
+# generated clock in place
+.PHONY: handoff-lib-bad
+handoff-lib-bad:
+	mkdir -p $(BUILD)/checks
+	python3 scripts/handoff_liberty.py check tests/cases/handoff/forward_self.lib \
+	  $(addprefix --forward ,$(HANDOFF_FORWARDED)) > $(BUILD)/checks/handoff_lib_bad.log 2>&1; test $$? -eq 1
+	while read -r line; do \
+	  grep -qF -- "$$line" $(BUILD)/checks/handoff_lib_bad.log || { cat $(BUILD)/checks/handoff_lib_bad.log; echo "missing: $$line"; exit 1; }; \
+	done < tests/cases/handoff/forward_self.expected
+	@echo "handoff_liberty.py check fails on tests/cases/handoff/forward_self.lib as expected"

@@ -131,15 +131,35 @@ read_parasitics $spef_file
 report_parasitic_annotation
 
 # Views
+# The SDC goes out first, as sign-off holds it. The model is written
+# without the generated clocks that leave through output ports: with one
+# in place, write_timing_model times such a pin from itself (a rising_edge
+# arc with related_pin the pin), so the view would not say how the
+# forwarded clock follows its source. Without it the pin is timed from its
+# source clock; scripts/handoff_liberty.py then makes that one arc.
+file mkdir [file dirname $::env(OUT_SDC)]
+write_sdc -no_timestamp -digits 6 $::env(OUT_SDC)
+puts "sdc $::env(OUT_SDC)"
+
 if { [info exists ::env(MODEL)] && $::env(MODEL) ne "" } {
+  foreach clock [all_clocks] {
+    if { ![get_property $clock is_generated] } {
+      continue
+    }
+    set sources [get_property $clock sources]
+    set outputs [lmap source $sources {
+      if { [llength [get_ports -quiet [get_full_name $source]]] == 1
+           && [get_property $source direction] eq "output" } { set source } else continue
+    }]
+    if { [llength $outputs] > 0 && [llength $outputs] == [llength $sources] } {
+      puts "model: generated clock [get_name $clock] on output [join [lmap source $sources { get_full_name $source }]] left out"
+      delete_generated_clock $clock
+    }
+  }
   file mkdir [file dirname $::env(MODEL)]
   write_timing_model -library_name $::env(LIBRARY) -cell_name $level $::env(MODEL)
   puts "model $::env(MODEL)"
 }
-
-file mkdir [file dirname $::env(OUT_SDC)]
-write_sdc -no_timestamp -digits 6 $::env(OUT_SDC)
-puts "sdc $::env(OUT_SDC)"
 
 if { [llength $sourced] == 0 } {
   fail "no project SDC file was sourced"

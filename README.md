@@ -130,7 +130,8 @@ lock,design,bench,coverage,mutants`, the lane's flow through placement
 with its floorplan check, the chip's synthesis on the lane's views,
 `signoff run --early` on both levels, and the own checks that need no
 layout (utilization, macro pins, scan balance of the placed lane, the
-four-state simulation and the latency check, each with its bad case).
+four-state simulation and the latency check, each with its bad case,
+and the bad case of the hand-off's Liberty arc check).
 
 `make signoff` builds both levels from a clean checkout to GDS (`make
 layout`: the lane, its views from the routed lane, the chip, and the
@@ -162,8 +163,11 @@ into `build/handoff/` with a `MANIFEST.txt` of sizes and SHA-256 sums:
 | Scan | chain order file (`make scan-order`) | |
 
 The netlists are those that the SPEF annotates in full, antenna diodes
-included. The chip's Liberty model carries no arc from `out_clk` to
-`out_clk_fwd`, and its LEF covers every used layer with obstruction. On
+included. The chip's Liberty models time `out_clk_fwd` by one
+combinational arc from `out_clk`, hold nominal delays (sign-off adds its 5%
+on-chip variation on top; doc/integration.rst, "Timing models"), and
+`make handoff` checks every view's arcs, with a bad case in `make ci`. The
+chip's LEF covers every used layer with obstruction. On
 C17 the target ran in two and a half minutes and wrote 87 files (367.5 MB).
 `doc/results.rst` is written by `make results-doc` from one build's
 sign-off and own-check outputs (`RESULTS_SIGNOFF` names a `--release`
