@@ -1,25 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off Liberty models: the forwarded clock's arc, and a check of arcs.
-
-forward LIB PIN
-    Rewrites the timing of output PIN, a clock that the chip forwards, in
-    place. OpenSTA's write_timing_model gives such a pin a rising_edge and
-    a falling_edge arc from its source clock, each with both output
-    transitions. Two of the four tables are not paths: the output does not
-    rise on the falling edge nor fall on the rising edge, and the first of
-    them comes out negative (about -4.7 ns at the slow corner). A timer
-    that reads the view would take that as the earliest rising edge of the
-    forwarded clock. The pin gets one combinational, positive-unate arc
-    from its source instead: cell_rise and rise_transition from the
-    rising_edge arc, cell_fall and fall_transition from the falling_edge
-    arc. Anything else in the pin's timing stops the script.
-
-check LIB...
-    Fails on a timing arc whose related pin is the pin itself, on a
-    negative delay in an arc that is not a constraint, and, with --forward
-    PIN=SOURCE, unless PIN has exactly one arc, combinational and
-    positive-unate from SOURCE.
-"""
+"""Hand-off Liberty models: the forwarded clock's arc, and a check of their arcs."""
 
 import argparse
 import re
@@ -93,6 +73,11 @@ def pins(cell):
     return found
 
 
+# write_timing_model gives a forwarded clock a rising_edge and a falling_edge
+# arc, each with both output transitions. Two of the four tables are no path,
+# and the rise after the falling edge comes out negative, which a timer would
+# take as the earliest edge of the forwarded clock. So we keep the rise of the
+# first and the fall of the second, as one combinational arc.
 def forward(path, pin_name):
     with open(path) as handle:
         text = handle.read()
@@ -196,7 +181,7 @@ def check(paths, forwarded):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest='command', required=True)
     rewrite = commands.add_parser('forward')
     rewrite.add_argument('lib')
