@@ -13,7 +13,7 @@ Timing figures are those of the chip's constraints, which sign-off checks at
 three corners: slow (1.08 V core, 3.0 V I/O, 125 C), typical (1.20 V,
 3.3 V, 25 C) and fast (1.32 V, 3.6 V, -40 C). Where another document
 disagrees on a timing figure, the constraints hold. The bond pad positions
-and the power figures were read from the finished build of run C14 with
+and the power figures were read from the finished build of run C19 with
 ``scripts/integration_figures.py``, which prints both
 (``python3 scripts/integration_figures.py --build build``).
 
@@ -186,7 +186,7 @@ Busiest pad (``u_pad_n08_vdd``)        92.0            747.2
 Core ring, TopMetal1                   92.0            150.0
 =====================================  ==============  ==============
 
-Sign-off's power analysis of run C14 takes its activity from the
+Sign-off's power analysis of run C19 takes its activity from the
 testbench's ``workload`` run in ``func`` mode, over the window from
 174.5 ns to 54,854.5 ns, and uses the typical views of every cell, pad,
 SRAM and lane (1.20 V core, 3.3 V I/O, 25 C):
@@ -194,13 +194,13 @@ SRAM and lane (1.20 V core, 3.3 V I/O, 25 C):
 =====================================  ==============
 Group                                  Power (mW)
 =====================================  ==============
-Output pads                            51.59
-Lanes and FIFO SRAMs                   49.13
-Clock tree                             25.47
-Registers                              16.23
-Combinational logic                    2.29
+Output pads                            51.58
+Lanes and FIFO SRAMs                   49.12
+Clock tree                             25.51
+Registers                              16.22
+Combinational logic                    2.35
 Leakage                                0.01
-Total                                  144.71
+Total                                  144.78
 =====================================  ==============
 
 The 18 link output pads (``IOPadOut30mA``) account for 51.44 mW of the
@@ -208,7 +208,7 @@ pads' share. The lanes' abstract carries no power, so sign-off counts each
 lane at the 11.84 mW of the lane's own sign-off, and the four FIFO SRAMs
 add 1.75 mW. The analysis gives the pads one figure and does not split it
 between VDD and IOVDD, and no project document gives an IOVDD current.
-Static IR drop at sign-off is 0.92% on VDD and 0.94% on VSS against the
+Static IR drop at sign-off is 0.92% on VDD and 0.93% on VSS against the
 chip's 2% share of the drop budget (project README, section Targets).
 
 Pads and board loads
@@ -337,7 +337,7 @@ setup and hold, at the board's input transition (0.5 ns), with a table over
 the output load. Their delays are nominal: sign-off adds 5% either way for
 on-chip variation, and a board analysis that reads the models should do
 the same (at the slow corner, ``out_clk`` to ``out_clk_fwd`` at 10 pF is
-5.71 ns in the model and 6.00 ns in sign-off's timing of run C17).
+5.71 ns in the model and 6.00 ns in sign-off's timing of run C17, whose layout C19 repeats).
 ``out_clk_fwd`` is modelled as one combinational, positive-unate arc from
 ``out_clk``, rise from the rising edge and fall from the falling edge; a
 board analysis creates its generated clock on ``out_clk_fwd`` from
@@ -495,12 +495,10 @@ and the per-macro results can then be read from ``BIST_STATUS``.
 Estimates and open items
 ------------------------
 
-- Both levels were built from one clean build with ``make signoff`` at
-  commit 15b6b76 (runs L9 and C17). The lane gave SIGNOFF PASS; the chip
-  passed every check but the record check's count of endpoints under a
-  timing exception (15,380 against 15,384 recorded), which was then
-  recorded again. The release run with ``--release`` on that build is
-  named, with its verdict, in the project's README.
+- Both levels were built from an empty build folder with ``make
+  signoff`` at the release commit 0c85620 (runs L11 and C19), and both
+  gave SIGNOFF PASS in the plain run and with the release bars. The
+  project's README names the runs and the commit.
 - The workload power is at the typical corner, over one testbench run,
   and so is the static IR drop that sign-off derives from it. Neither is a
   worst case.

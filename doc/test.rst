@@ -129,15 +129,15 @@ Chains
 ~~~~~~
 
 The table is taken from the chain order file that ``make scan-order``
-writes (``build/handoff/scan/ingoda_chip.order``), here on run C17's
-routed chip with L9's lanes (``CHECK_STAGE=6_final``). The file lists
+writes (``build/handoff/scan/ingoda_chip.order``), here on run C19's
+routed chip with L11's lanes (``CHECK_STAGE=6_final``). The file lists
 every cell of a chain from scan-in to scan-out with its full instance name
 and the clock edge that shifts it. Cells inside a lane are named after the
 lane instance, for example ``u_core/u_lane[2]/u_blend/stack[26]$_DFFE_PN0P_``.
 The file must be written again from any new layout, because the chains
 are stitched by location and their order changes with the placement.
 
-.. list-table:: Scan chains of run C17
+.. list-table:: Scan chains of run C19
    :header-rows: 1
 
    * - Chain
@@ -197,7 +197,7 @@ period after each rising edge, as a lockup latch would, so chain 0 has
 and 641 hold the same bit. No other chain has a falling-edge flop.
 
 ``make scan-shift`` simulates the shift on the final netlists with these
-lengths. On C17 it passes four patterns through all eight chains with no
+lengths. On C19 it passes four patterns through all eight chains with no
 mismatch (``doc/checks.rst``, "Scan shift simulation").
 
 Memory test

@@ -339,6 +339,58 @@ standard-cell area without fill.
      - 483,178
      - 72.1%
      - `C17 <chip_route_7.rst>`_
+   * - L10
+     - 1b6d226
+     - lane
+     - routed
+     - +0.098
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0; DRC passes
+     - 11,123
+     - 180,879
+     - 76.5%
+     - `C19 <chip_route_8.rst>`_ (equal to L9)
+   * - C18
+     - 1b6d226
+     - chip
+     - routed
+     - +0.497
+     - 0
+     - +0.136 / +0.054
+     - 0
+     - 0 (router); DRC passes
+     - 28,683
+     - 483,178
+     - 72.1%
+     - `C19 <chip_route_8.rst>`_ (equal to C17)
+   * - L11
+     - 0c85620
+     - lane
+     - routed
+     - +0.098
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0; DRC passes
+     - 11,123
+     - 180,879
+     - 76.5%
+     - `C19 <chip_route_8.rst>`_ (equal to L9)
+   * - C19
+     - 0c85620
+     - chip
+     - routed
+     - +0.497
+     - 0
+     - +0.136 / +0.054
+     - 0
+     - 0 (router); DRC passes
+     - 28,683
+     - 483,178
+     - 72.1%
+     - `C19 <chip_route_8.rst>`_ (equal to C17; release)
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

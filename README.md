@@ -9,61 +9,63 @@ engine. It is a full chip in IHP SG13G2 at 117.5 MHz: a 72-pad ring, four
 compositing lanes hardened as one partition (`ingoda_lane`), eight SRAMs,
 SPI control, scan and memory BIST.
 
-![Chip after routing (run C17)](runs/ingoda_chip_final.png)
+![Chip after routing (run C19)](runs/ingoda_chip_final.png)
 
-Both levels are **signed off** (SIGNOFF PASS with the release bars). The RTL is frozen at commit aac7c90
-(doc/spec.rst, "RTL freeze and outline"). Both levels were built from an
-empty build folder in a fresh clone with `make signoff` on commit 15b6b76
-(runs L9 and C17, `runs/chip_route_7.rst`), in 176 minutes:
+Both levels are **signed off**: SIGNOFF PASS in the plain run and with the
+release bars. The RTL is frozen at commit aac7c90 (doc/spec.rst, "RTL
+freeze and outline"). The release commit is 0c85620. A fresh clone of it
+with an empty build folder ran `make signoff` to the end in 218 minutes
+(runs L11 and C19, `runs/chip_route_8.rst`), beside a second clean build
+that slowed it:
 
-- The lane (run L9, the same databases byte for byte as L8) gave SIGNOFF
-  PASS, 29 checks (`runs/signoff_ingoda_lane.txt`).
-- The chip (run C17) passed 30 checks, among them every timing item in
-  every mode and corner (setup +0.441 ns, hold +0.054 ns), antenna, DRC,
-  LVS, IR drop, power, equivalence, the RTL comparison, crossings,
-  gate-level simulation, bench, coverage, mutants, goals and levels, and
-  failed the record check on one count: 15,380 endpoints under a timing
-  exception against the 15,384 recorded from C16
-  (`runs/signoff_ingoda_chip_c17.txt`). `runs/signoff.csv` was renewed on
-  C17 with `--record` (commit c9799ef).
+- The lane (run L11) gave SIGNOFF PASS, 29 checks
+  (`runs/signoff_ingoda_lane.txt`), and the chip (run C19) SIGNOFF PASS,
+  31 checks, the record check included (`runs/signoff_ingoda_chip_c19.txt`):
+  every timing item in every mode and corner (setup +0.441 ns, hold
+  +0.054 ns), antenna, DRC, LVS, IR drop, power, equivalence, the RTL
+  comparison, crossings, gate-level simulation, bench, coverage, mutants,
+  goals, levels and record.
 - Every own check passed and every bad case failed as expected, flat
   timing across both levels included (worst hold +0.037 ns).
-- On the same build, with the project at commit c9799ef, `signoff run
-  --release` gave SIGNOFF PASS on both levels: the lane with 29 checks
-  (`runs/signoff_ingoda_lane_release.txt`) and the chip with 31, the
-  record check included (`runs/signoff_ingoda_chip_release.txt`). At the
-  release bars sign-off leaves out the kit's extra DRC rules on a design
-  of over 10,000 cells, so the release run's chip DRC ran 591 rules; the
-  plain run before it ran 863, with 0 violations as well.
-  `doc/results.rst` is written from the release run.
+- `make handoff` then built every view (87 files, 367.5 MB).
+- `signoff run --release` on the same build at the same commit gave
+  SIGNOFF PASS on both levels (`runs/signoff_ingoda_lane_release.txt`,
+  `runs/signoff_ingoda_chip_release.txt`). At the release bars sign-off
+  leaves out the kit's extra DRC rules on a design of over 10,000 cells,
+  so the release run's chip DRC ran 591 rules; the plain run ran 863,
+  with 0 violations as well. `doc/results.rst` is written from the release
+  run.
+- The chip built the same three times at its pinned thread count: C17,
+  C18 (a clean build of commit 1b6d226, whose flow inputs are the same)
+  and C19 wrote byte-identical databases and netlists, and their GDS
+  files are identical by KLayout's comparison.
 
-Commits after 15b6b76 change only documents, run records,
-`runs/signoff.csv` and the results document's generator; the flow's
-inputs are those of 15b6b76.
+Commits after 0c85620 change only documents, run records and the layout
+picture.
 
 ## Targets
 
-Figures from commit 15b6b76 (runs L9 and C17) unless the row names another
-run.
+Figures from the release commit 0c85620 (runs L11 and C19) unless the row
+names another run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | lane +0.098 ns (all modes); chip +0.441 ns in every mode, test-mode pin strobes included (worst: `in_afull` in `bist`; registers +0.497 ns) | sign-off, runs L9 and C17 |
-| Hold at slow and fast | 0 | lane +0.069 ns (fast); chip +0.136 ns (slow) and +0.054 ns (fast) | sign-off, runs L9 and C17 |
+| Core clock, slow corner | 8.51 ns | lane +0.098 ns (all modes); chip +0.441 ns in every mode, test-mode pin strobes included (worst: `in_afull` in `bist`; registers +0.497 ns) | sign-off, runs L11 and C19 |
+| Hold at slow and fast | 0 | lane +0.069 ns (fast); chip +0.136 ns (slow) and +0.054 ns (fast) | sign-off, runs L11 and C19 |
 | Cycles per run, 16 objects | 4.0 | 4.000 | bench `workload` |
 | Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
 | Edge latency | 21 cycles | 21 at the pins, an upper bound that holds 3 cycles of output-link wait; 18 in the pipeline (`make latency`) | bench `latency` |
 | Memory test cycles | 12,000 | 5,130 | bench `bist` |
-| Mutants | 85% and 70% | chip 27 of 30 (90%), 20 of 20 (100%); lane 27 of 30 (90%), 16 of 20 (80%) | sign-off, runs C17 and L9 |
-| Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | sign-off, runs C17 and L9 |
+| Mutants | 85% and 70% | chip 27 of 30 (90%), 20 of 20 (100%); lane 27 of 30 (90%), 16 of 20 (80%) | sign-off, runs C19 and L11 |
+| Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | sign-off, runs C19 and L11 |
 | Starting utilization | 56% | 56.02% (floorplan check) and 55.82% (`make utilization`, which counts tie cells as synthesized) | doc/floorplan.rst |
-| Standard cells | about 30,000 | 56,825 at LANES = 4 over both levels (sign-off's count); 28,683 at the chip level once routed | doc/spec.rst, run C17 |
-| Die area | at most 7,316,000 um2 | 7,315,943 um2 (2704.80 um square) | sign-off goals, run C17 |
-| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip 0.915% (VDD), 0.930% (VSS) | sign-off, runs L9 and C17 |
-| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C17 |
-| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS, antennas 0 nets | runs L9 and C17 |
+| Standard cells | about 30,000 | 56,825 at LANES = 4 over both levels (sign-off's count); 28,683 at the chip level once routed | doc/spec.rst, run C19 |
+| Die area | at most 7,316,000 um2 | 7,315,943 um2 (2704.80 um square) | sign-off goals, run C19 |
+| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip 0.915% (VDD), 0.930% (VSS) | sign-off, runs L11 and C19 |
+| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C19 |
+| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS, antennas 0 nets | runs L11 and C19 |
 | Signal routing on Metal1 to Metal5 | no signal wire above Metal5 | chip: 27,372 nets, none above Metal5, 50 port pins on bond pads; lane: sign-off routing passes | `make top-layer` (chip), sign-off routing (lane) |
-| Gate-level simulation | passes | lane and chip, every item | sign-off, runs L9 and C17 |
+| Gate-level simulation | passes | lane and chip, every item | sign-off, runs L11 and C19 |
 
 ## Closed and open
 
@@ -75,31 +77,28 @@ Closed:
   self-checking chip testbench; all twelve runs pass, and coverage and
   mutants pass, all in CI.
 - RTL freeze, and the chip outline derived from the frozen netlist at 56%.
-- Both levels to GDS from an empty build folder with one `make signoff`,
-  every sign-off check passing but the chip's record count above, and
-  every own check passing (runs L9 and C17).
+- Both levels to GDS from an empty build folder with one `make signoff`
+  at the release commit, SIGNOFF PASS at both levels and every own check
+  passing (runs L11 and C19), and `make handoff` after it.
 - Antennas: after the router's diode rounds, a flow stage gives each gate
   still in breach a stronger drive and routes its nets again; on C17 two
   rounds left none (`runs/antenna_eco_trial.rst`, `runs/chip_route_7.rst`).
 - Hold on the synchronizers' first stages in the test modes, which the
   flat timing of C16 missed by 0.017 ns, now keeps a 0.15 ns margin in the
   flow (floorplan clock notes).
-- Repeatable builds: at its pinned thread count the lane builds byte for
-  byte the same (`runs/route_repeat.rst`; L9 equals L8).
+- Repeatable builds: at their pinned thread counts both levels build byte
+  for byte the same (`runs/route_repeat.rst`; L9 equals L8, and C17, C18
+  and C19 are equal, `runs/chip_route_8.rst`).
 - The flow times both corners in one session; that reads every slack as
   sign-off does except the forwarded clock's, which the flow therefore
   leaves out (`runs/flow_corners.rst`).
 - Hand-off views (`make handoff`), the scan chain order file, the test
   description, the integration notes and the results document
-  (`doc/results.rst`, runs L9 and C17).
+  (`doc/results.rst`, runs L11 and C19). The chip's Liberty models time
+  the forwarded clock from `out_clk` (doc/integration.rst, "Timing
+  models").
 
 Open (see `runs/` and the verification plan):
-- The chip's plain sign-off in the clean run ended SIGNOFF FAIL on the
-  record count alone. The renewed `runs/signoff.csv` passed in the
-  release run on the same build, but no second clean `make signoff` has
-  run at the release commit.
-- That the chip builds the same twice is not shown; only the lane's
-  repeatability is.
 - The post-route repair of slew, capacitance and hold
   (`make ingoda_chip-eco`, `flow/scripts/route_eco.tcl`) is not part of
   `make layout`; its trial on a bad copy of the lane is in
@@ -136,9 +135,10 @@ and the bad case of the hand-off's Liberty arc check).
 `make signoff` builds both levels from a clean checkout to GDS (`make
 layout`: the lane, its views from the routed lane, the chip, and the
 chip's seal ring and fill), then runs `signoff run` on each level and
-every own check with its bad case. On commit 15b6b76 it ran in 176
-minutes from an empty build folder; its only failure was the chip's
-record count (runs L9 and C17). Each flow stage (`make
+every own check with its bad case. From an empty build folder it ran in
+176 minutes on a machine of its own (commit 15b6b76, runs L9 and C17) and
+in 218 minutes beside a second build (release commit 0c85620, runs L11 and
+C19), and passed everything in the second. Each flow stage (`make
 ingoda_lane-place`, `make ingoda_chip-route` and so on) keeps a stamp of
 its inputs' content and is cleaned and run again when that changes. Other
 targets: `make abstract` (the lane's LEF and Liberty, one corner a
@@ -168,10 +168,10 @@ combinational arc from `out_clk`, hold nominal delays (sign-off adds its 5%
 on-chip variation on top; doc/integration.rst, "Timing models"), and
 `make handoff` checks every view's arcs, with a bad case in `make ci`. The
 chip's LEF covers every used layer with obstruction. On
-C17 the target ran in two and a half minutes and wrote 87 files (367.5 MB).
+C19 the target ran in a minute and wrote 87 files (367.5 MB).
 `doc/results.rst` is written by `make results-doc` from one build's
 sign-off and own-check outputs (`RESULTS_SIGNOFF` names a `--release`
-run's folder); it now holds runs L9 and C17.
+run's folder); it now holds runs L11 and C19.
 
 ## Layout of the repository
 
