@@ -40,8 +40,8 @@ that slowed it:
   and C19 wrote byte-identical databases and netlists, and their GDS
   files are identical by KLayout's comparison.
 
-Commits after 0c85620 change only documents, run records and the layout
-picture.
+The release commit carries the tag `v1.0`. Commits after it change only
+documents, run records and the layout picture.
 
 ## Targets
 
