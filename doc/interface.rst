@@ -493,6 +493,105 @@ same cycle as its clear stays set.
 (lane 0 to LANES - 1), then the span FIFO's macros 0 and 1, then the
 output FIFO's macros 0 and 1.
 
+Release 1.1: line-target interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables above are release 1.0. Release 1.1 adds a compare register, so
+that ``irq`` can tell firmware that a chosen scanline has been written into
+the output FIFO. Everything not named here, the SPI frame, ``ID`` and the
+other registers included, is unchanged, and firmware written for release
+1.0 sees no difference: ``ID`` still reads 0x1D00 + LANES, and the compare
+starts disarmed, so ``STATUS`` bit 8 stays 0 unless ``LINE_TARGET`` is
+written.
+
+.. list-table:: Registers new or changed in release 1.1
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x03
+     - ``STATUS``
+     - RW1C
+     - 0
+     - Bits 7:0 as in release 1.0; bit 8 ``line_target``; bits 15:9 read 0
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - Bits 7:0 as in release 1.0; bit 8 enables ``line_target``; bits
+       15:9 read 0
+   * - 0x07
+     - ``LINE_TARGET``
+     - RW
+     - 0
+     - Scanline to signal, 16 bits; a write arms the compare
+   * - 0x08
+     - ``REVISION``
+     - RO
+     - 1
+     - Design revision (release 1.0 reads 0 here, as at every unused
+       address)
+
+``LINE_TARGET`` and the compare's arming are cleared by ``rst_n`` only;
+``CONTROL.core_reset`` leaves both as they are. The compare works on
+``core_clk`` and, in each cycle, looks at the count as it stands at the
+end of that cycle, that is ``LINE_COUNT`` after any increment in the same
+cycle. While the core reset is held the count is 0, and the formatter's
+line-done strobe, which is cleared by the same reset, never increments it.
+
+- A write of ``LINE_TARGET`` stores the target and arms the compare. If the
+  new target equals the count at the end of the write's cycle, the write
+  sets ``STATUS.line_target`` at once and the compare is disarmed again.
+- While the compare is armed, the first increment of ``LINE_COUNT`` that
+  makes the count equal to ``LINE_TARGET`` sets ``STATUS.line_target`` and
+  disarms the compare. Later increments do not set the bit again until
+  ``LINE_TARGET`` is written again.
+- A target that the count has already passed is reached only after the
+  count wraps from 65535 to 0. Firmware that cannot wait for the wrap
+  reads ``LINE_COUNT`` back after writing ``LINE_TARGET``.
+- A core reset clears the count and never sets the bit by its clear; the
+  target and the arming stay. With a target of 0 still armed, the next
+  increments run 1, 2, ..., so the bit is set after the count wraps.
+- ``irq`` is high while any of ``STATUS`` bits 8:0 and its enable are both
+  1, as for the other bits.
+
+Outcome of every same-cycle case:
+
+.. list-table:: Same-cycle cases of the line-target compare
+   :header-rows: 1
+
+   * - In one cycle
+     - Outcome
+   * - ``LINE_TARGET`` write and an increment
+     - The new target is compared with the count after the increment:
+       equal sets the bit and leaves the compare disarmed; otherwise the
+       compare is armed with the new target. The old target is not
+       compared in that cycle.
+   * - ``LINE_TARGET`` write equal to the count, no increment
+     - Sets the bit at once; the compare ends disarmed.
+   * - ``LINE_TARGET`` write one behind the count
+     - Armed; the bit is set by the 65,535th increment after the write,
+       when the count wraps round to the target.
+   * - ``LINE_TARGET`` write while armed
+     - The new target replaces the old one (and may set at once, as
+       above).
+   * - Increment reaching the target and a ``STATUS`` write of 1 to bit 8
+     - The bit stays set (an event wins over its clear, as for bits 7:0);
+       the compare is disarmed.
+   * - Increment and the start of a core reset
+     - The increment is taken at the clock edge (and may set the bit), and
+       the reset clears the count after it.
+   * - ``LINE_TARGET`` write while a core reset holds the count
+     - Compared with 0: a target of 0 sets the bit at once, any other
+       target arms the compare.
+   * - ``LINE_TARGET`` write and a ``CONTROL`` write
+     - Cannot happen: the registers take one SPI write at a time.
+   * - ``rst_n`` low
+     - Target 0, compare disarmed, bit 0, enable 0.
+
 Resets
 ------
 
