@@ -1,0 +1,180 @@
+Release 1.1: line-target ECO
+============================
+
+Release 1.1 adds the line-target interrupt (interface specification,
+"Release 1.1: line-target interrupt") to the chip as a functional ECO on
+release 1.0's routed database. The release's ``rtl/``, ``tb/``,
+``constraints/`` and ``flow/`` stay as they are, so ``make`` still builds
+release 1.0 exactly. The change lives in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``eco/rtl.patch``
+     - the change to ``regs``: ``LINE_TARGET``, its arming, ``REVISION``
+       and bit 8 of ``STATUS`` and ``IRQ_ENABLE``
+   * - ``eco/tb.patch``
+     - the chip bench's new checks, in the register run and a traffic run
+   * - ``eco/patch.py``
+     - works out the gate-level patch from the two syntheses
+   * - ``eco/place.tcl``
+     - applies it to the routed database: cells, sweep, places, clock,
+       scan and hold
+   * - ``eco/route.tcl``
+     - routes the patched chip with the release's router settings
+   * - ``eco/frozen_except.py``
+     - writes the ``[frozen]`` table of ``signoff/ingoda_chip_eco.toml``
+
+``make eco-layout`` applies the patches to a copy of the sources under
+``build/eco/src``, synthesizes the patched RTL with the release's settings
+(``build/eco/synth``, the ECO's ``files.synth``), and then runs the layout
+steps in ``build/eco/layout``, which has the same result folder as a flow
+run. The finish is the release's: the flow's final report and stream-out,
+then the seal ring and density fill of ``flow/scripts/chip_gds.py``. Each
+step is stamped with the content of what it reads. The lane is not built
+again.
+
+Patch
+-----
+
+A functional ECO needs a gate-level patch, and no tool here computes one.
+``eco/patch.py`` reads the release's synthesis and the patched one and
+compares the ``regs`` module of both, register by register. Registers are
+matched by name (Yosys's type suffix aside, so ``line_count[0]$_DFFE_PN0P_``
+and ``line_count[0]$_DFF_PN0_`` are one register). A register whose
+next-state function differs on 4,096 random values of the leaves, and
+every new register, is changed. For this change that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Why
+   * - ``spi_read_data[15:0]``
+     - 16
+     - the read multiplexer gains addresses 0x07 and 0x08 and bit 8 of
+       ``STATUS`` and ``IRQ_ENABLE``
+   * - ``irq``
+     - 1
+     - ORs nine bits instead of eight
+   * - ``line_target[15:0]``, ``target_armed``, ``status[8]``,
+       ``irq_enable[8]``
+     - 19
+     - new
+
+The patch is the patched netlist's fan-in cones of these 36 registers,
+down to register outputs and the module's inputs. A net of a cone that the
+release's module already has is taken from there instead of being copied.
+Random values find such nets, but they miss a difference that needs a rare
+input: the first version shared a net that differed from the release's
+only when two 16-bit words were equal, and sign-off's equivalence check
+failed on ``status[8]``, ``target_armed`` and two bits of
+``spi_read_data``. A candidate is now shared only where both nets depend on
+at most 16 leaves and agree on every value of them. The module's inputs
+are found through the hierarchy at the cell that drives them, because the
+resizer swaps like pins of a gate, so a reader's pin does not tell which
+signal it carries.
+
+The patch has 259 gates and 19 registers. After the 17 changed registers
+take their new next state, 74 gates of the release's register block have no
+load left (the old read multiplexer and its buffers) and are swept.
+
+Cell count of the plan
+----------------------
+
+The plan's count of added cells, against which sign-off holds the ECO at
+no more than twice as many (``cells_added`` at most 638):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - Gates of the copied cones
+     - 259
+   * - New registers (``sg13g2_sdfrbpq_1``)
+     - 19
+   * - Buffers beside far drivers
+     - 3
+   * - Delay cells for hold, at most one on each new scan connection
+       (into and out of each new register)
+     - 38
+   * - Total
+     - 319
+
+Placement
+---------
+
+``eco/place.tcl`` finds the register block by name in the routed
+database (470 instances around (1335.7, 1828.8) um, with the ``irq``
+register at its pad). The fillers are taken out, the new cells start at
+the mean of the placed pins on their nets, and the legalizer moves them to
+free sites while every start cell is locked. No start cell moves.
+
+Where the release drives a changed register's D pin through buffers (the
+``irq`` register at its pad gets its data through a chain), the new logic
+feeds the head of the chain, which stays. A gate of the patch that reads a
+net whose driver lies more than 200 um from the block reads it through a
+buffer beside that driver. Without that buffer the new wire loaded
+``bist_fail``'s register, which also drives its pad, and its output path
+lost 0.23 ns in the placement estimate.
+
+Clock
+-----
+
+A new register takes ``core_clk`` from a leaf of the plain tree within
+600 um of the block whose rising arrival at the slow corner lies within
+50 ps of the mean of the block's registers (2.809 ns) and which drives
+fewer than eight sinks, the tree's cluster size. The leaves of the pad
+registers (``irq``, ``bist_done``, ``bist_fail``, ``in_afull``) are left
+out by name, and the inverted SPI leaf by the upright-arrival test. 24
+leaves qualify, and every new register found room on one, so no leaf
+buffer was added. Each register's leaf and arrival are listed in the
+step's report (``5_1_eco_place.txt``).
+
+Scan
+----
+
+Each new register is spliced into its chain after the nearest chip-level
+scan register whose output feeds another register's scan input: the new
+register takes that output on SCD and the old successor takes the new
+register's output. SCE comes from the same net as its predecessor's, and
+RESET_B from the nearest register of the block that is reset by
+``rst_n``. The chain order file is written again from the ECO's netlist.
+
+Hold
+----
+
+Every new or rewired input (the copied gates' inputs, the rewired D pins
+and the scan inputs on both sides of each splice) is timed after
+legalization, on the placement estimate at the slow and fast corners with
+the flow's SDC. A pin below the flow's margins (``HOLD_SLACK_MARGIN``,
+0.05 ns, and ``SCAN_HOLD_MARGIN``, 0.1 ns, on scan inputs) gets a delay
+cell in front of it. Seven did.
+
+Routing
+-------
+
+The router cannot route part of a routed database read from disk: it does
+not read back its own wires at the SRAM and port pins, which lie off its
+grid (DRT-1010), and stops with DRT-0206 when only the changed nets are
+taken out (``runs/route_eco_trial.rst``). ``eco/route.tcl`` therefore
+takes out every signal wire and routes the chip again with the release's
+global-route settings, router settings and antenna rounds. Cells, places
+and the clock tree's cells stay. Sign-off's ``nets_rerouted`` counts the
+result.
+
+Sign-off
+--------
+
+``signoff/ingoda_chip_eco.toml`` includes the same locked chip limits and
+the settings that the released chip's configuration shares with it
+(``signoff/ingoda_chip.common.toml``). Its ``[frozen]`` table starts from
+the released routed database and keeps ports, pins, pin order, outline,
+placement and the clock tree. The cells that the sweep removed and the new
+clock sinks are listed under ``except``, by name, as
+``eco/frozen_except.py`` writes them from the placement step's report. Its
+own goals are no start cell moved and at most 638 cells added.

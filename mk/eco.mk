@@ -1,0 +1,96 @@
+# Release 1.1: the line-target interrupt as a functional ECO on release
+# 1.0's routed chip. The release's rtl/, tb/, constraints/ and flow/ stay as
+# they are; the change is the patches in eco/, applied to a copy under
+# build/eco/src, and the layout is a scripted stage on the released routed
+# database (doc/eco.rst).
+
+ECO_DIR := $(BUILD)/eco
+ECO_STAGE ?= scripts/run_stage.sh
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_SYNTH_WORK := $(ECO_DIR)/synth
+ECO_SYNTH_RESULTS := $(ECO_SYNTH_WORK)/results/ihp-sg13g2/ingoda_chip/base
+ECO_SYNTH := $(ECO_SYNTH_RESULTS)/1_2_yosys.v
+# Synthesis runs in the copy and names the files relative to it, as the
+# release's synthesis does from the project's root, so that the netlist's
+# source notes, and with them Yosys's order of work, match the release's.
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ingoda_chip.json"))["files"]))')
+# ORFS on the release's chip settings, in a work folder of the ECO's
+orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/ingoda_chip/config.mk \
+	WORK_HOME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS_ingoda_chip)
+
+.PHONY: eco-src eco-synth
+
+# Patched sources: a fresh copy of the release's sources and the model with
+# every patch applied, written again whenever any of them changes
+eco-src:
+	scripts/run_stage.sh $(ECO_DIR)/stamps/src - rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv $(ECO_PATCHES) -- \
+	  bash -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model $(ECO_SRC)/ && \
+	    for p in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$p || exit 1; done'
+
+# Synthesis of the patched RTL with the release's settings and script; its
+# netlist is the ECO's functional reference (files.synth)
+# Each layout step is stamped with the content of what it reads, so that a
+# change of the bench patch alone leaves synthesis and layout as they are.
+eco-synth: eco-src $(PLATFORM_STAMP)
+	$(ECO_STAGE) $(ECO_DIR)/stamps/synth - $(addprefix $(ECO_SRC)/,$(ECO_RTL_FILES)) \
+	  designs/ingoda_chip.json constraints/ingoda_chip/*.sdc flow/ingoda_chip/config.mk $(LANE_VIEWS) /opt/signoff/sdc.tcl $(PLATFORM_STAMP) -- \
+	  bash -c 'cd $(ECO_SRC) && $(call orfs_eco,$(ECO_SYNTH_WORK)) VERILOG_FILES="$(ECO_RTL_FILES)" clean_synth && \
+	    $(call orfs_eco,$(ECO_SYNTH_WORK)) VERILOG_FILES="$(ECO_RTL_FILES)" synth'
+
+# Layout
+# The patch is worked out from the two syntheses, then applied to a copy of
+# the released routed database: placement, clock and scan connections and
+# hold first (eco-place), then the routes (eco-route) and the release's
+# finish and GDS steps.
+ECO_WORK := $(ECO_DIR)/layout
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/ingoda_chip/base
+RELEASE_RESULTS := $(call results,ingoda_chip)
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+include eco/settings.mk
+
+.PHONY: eco-place eco-route eco-layout
+eco-place: eco-synth
+	$(ECO_STAGE) $(ECO_DIR)/stamps/place - $(ECO_SYNTH) \
+	  $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(RELEASE_RESULTS)/1_2_yosys.v \
+	  eco/patch.py eco/place.tcl eco/settings.mk flow/ingoda_chip/config.mk $(PLATFORM_STAMP) -- \
+	  bash -c 'rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) && \
+	    cp $(RELEASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_release.odb && \
+	    cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc && \
+	    python3 eco/patch.py --old $(RELEASE_RESULTS)/1_2_yosys.v --new $(ECO_SYNTH) \
+	      --module "regs\$$ingoda_chip.u_core.u_regs" --instance u_core/u_regs --liberty $(ECO_LIBERTY) \
+	      --out $(ECO_RESULTS)/eco_patch.json && \
+	    $(call orfs_eco,$(ECO_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/place.tcl RUN_LOG_NAME_STEM=5_1_eco_place \
+	      ECO_PATCH=$(ECO_RESULTS)/eco_patch.json $(ECO_SETTINGS)'
+
+eco-route: eco-place
+	$(ECO_STAGE) $(ECO_DIR)/stamps/route $(ECO_DIR)/stamps/place eco/route.tcl \
+	  flow/scripts/chip_fastroute.tcl flow/scripts/antenna_eco.tcl -- \
+	  $(call orfs_eco,$(ECO_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+
+# Finish: the release's final report and stream-out, then the seal ring and
+# density fill of mk/gds.mk
+ECO_GDS_WORK := $(ECO_DIR)/gds
+eco-layout: eco-route
+	$(ECO_STAGE) $(ECO_DIR)/stamps/finish $(ECO_DIR)/stamps/route \
+	  flow/scripts/chip_gds.py flow/scripts/gds_density.py $(LANE_RESULTS)/6_final.gds -- \
+	  bash -c '$(call orfs_eco,$(ECO_WORK)) do-finish && $(call orfs_eco,$(ECO_WORK)) do-gds && \
+	    mkdir -p $(ECO_GDS_WORK) && \
+	    $(GDS_PYTHON) flow/scripts/chip_gds.py $(ECO_RESULTS)/6_final.gds $(ECO_GDS_WORK)/ingoda_chip.gds \
+	      --top ingoda_chip --work $(ECO_GDS_WORK) --threads $(GDS_THREADS) && \
+	    { $(GDS_PYTHON) flow/scripts/gds_density.py $(ECO_GDS_WORK)/ingoda_chip.gds --top ingoda_chip \
+	      --threads $(GDS_THREADS) > $(ECO_GDS_WORK)/density.rpt || { cat $(ECO_GDS_WORK)/density.rpt; exit 1; }; } && \
+	    cp $(ECO_GDS_WORK)/ingoda_chip.gds $(ECO_RESULTS)/ingoda_chip.gds'
+
+# Sign-off of release 1.1 alone, into the folder that its hand-off reads
+ECO_SIGNOFF := $(BUILD)/signoff_1.1
+.PHONY: eco-signoff
+eco-signoff: eco-layout
+	signoff run $(SIGNOFF_ECO) -j $(NUM_CORES) --out $(ECO_SIGNOFF)/ingoda_chip
+
+# Picture of the changed area, new cells highlighted
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen $(call orfs_eco,$(ECO_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/picture.tcl OR_ARGS=-gui \
+	  RUN_LOG_NAME_STEM=eco_picture ECO_RELEASE_ODB=$(RELEASE_RESULTS)/6_final.odb ECO_PICTURE=$(ECO_WORK)/eco_area.png
