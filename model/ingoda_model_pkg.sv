@@ -15,6 +15,8 @@ package ingoda_model_pkg;
   localparam int REG_IRQ_ENABLE = 'h04;
   localparam int REG_BIST_STATUS = 'h05;
   localparam int REG_LINE_COUNT = 'h06;
+  localparam int REG_LINE_TARGET = 'h07;
+  localparam int REG_REVISION = 'h08;
 
   // STATUS bits
   localparam int BIT_OBJECT_OVERFLOW = 0;
@@ -25,6 +27,7 @@ package ingoda_model_pkg;
   localparam int BIT_FRAMING = 5;
   localparam int BIT_GROUP_DEPTH = 6;
   localparam int BIT_PACKET_TYPE = 7;
+  localparam int BIT_LINE_TARGET = 8;
 
   typedef struct {
     bit [7:0] c;
@@ -112,14 +115,19 @@ package ingoda_model_pkg;
   class ingoda_model;
 
     int lanes;
+    int revision;
 
     // registers
     int page_width;
     bit [2:0] control;
-    bit [7:0] status;
+    bit [8:0] status;
     bit [15:0] irq_enable;
     int line_count;
     bit [15:0] bist_status;
+
+    // line-target compare, release 1.1
+    bit [15:0] line_target;
+    bit target_armed;
 
     // tables
     attribute_t attribute[OBJECTS];
@@ -143,8 +151,10 @@ package ingoda_model_pkg;
     record_t expected[$];
     int undefined_uses = 0;
 
-    function new(int lanes);
+    // Revision 0 is release 1.0 and 1 adds the line-target compare.
+    function new(int lanes, int revision = 0);
       this.lanes = lanes;
+      this.revision = revision;
       reset_chip();
     endfunction
 
@@ -178,6 +188,8 @@ package ingoda_model_pkg;
       status = 0;
       irq_enable = 0;
       bist_status = 0;
+      line_target = 0;
+      target_armed = 0;
       line_number = 0;
       expected.delete();
     endfunction
@@ -188,10 +200,12 @@ package ingoda_model_pkg;
         REG_ID: return 16'h1D00 + 16'(lanes);
         REG_CONTROL: return {13'd0, control};
         REG_PAGE_WIDTH: return 16'(page_width);
-        REG_STATUS: return {8'd0, status};
+        REG_STATUS: return {7'd0, status};
         REG_IRQ_ENABLE: return irq_enable;
         REG_BIST_STATUS: return bist_status;
         REG_LINE_COUNT: return 16'(line_count);
+        REG_LINE_TARGET: return revision >= 1 ? line_target : 16'h0000;
+        REG_REVISION: return 16'(revision);
         default: return 16'h0000;
       endcase
     endfunction
@@ -200,14 +214,35 @@ package ingoda_model_pkg;
       case (address)
         REG_CONTROL: control = data[2:0];
         REG_PAGE_WIDTH: if (data >= 1 && data <= MAX_WIDTH) page_width = data;
-        REG_STATUS: status &= ~data[7:0];
-        REG_IRQ_ENABLE: irq_enable = data;
+        REG_STATUS: status &= ~data[8:0];
+        REG_IRQ_ENABLE: irq_enable = revision >= 1 ? data & 16'h01FF : data;
+        REG_LINE_TARGET: if (revision >= 1) write_line_target(data);
         default: ;
       endcase
     endfunction
 
     function bit irq();
-      return |(status & irq_enable[7:0]);
+      return |(status & irq_enable[8:0]);
+    endfunction
+
+    // The compare sees the count at the end of the write's cycle, which is 0
+    // while CONTROL holds the core in reset.
+    function void write_line_target(bit [15:0] data);
+      int count = control[1] ? 0 : line_count;
+      line_target = data;
+      target_armed = 1;
+      if (count == line_target) begin
+        status[BIT_LINE_TARGET] = 1;
+        target_armed = 0;
+      end
+    endfunction
+
+    function void line_increment();
+      line_count = (line_count + 1) % 65536;
+      if (target_armed && line_count == line_target) begin
+        status[BIT_LINE_TARGET] = 1;
+        target_armed = 0;
+      end
     endfunction
 
     // Receiver framing
@@ -393,7 +428,7 @@ package ingoda_model_pkg;
       end
 
       foreach (line[i]) expected.push_back(line[i]);
-      line_count = (line_count + 1) % 65536;
+      line_increment();
       line_number++;
       spans.delete();
       last_start = -1;
