@@ -28,7 +28,10 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_CORES=$(THREADS_$(1))
 
-results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+# RESULTS_<level> points the own checks at another layout of a level, such
+# as the ECO's chip (mk/eco_checks.mk). Set it for checks only, because ORFS
+# still writes to the level's own folder.
+results = $(or $(RESULTS_$(1)),$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base)
 LANE_RESULTS := $(call results,ingoda_lane)
 LANE_ABSTRACT := $(BUILD)/ingoda_lane/abstract
 
@@ -178,6 +181,7 @@ check-floorplan-bad:
 # synthesis on the lane's views, and signoff judges each level early.
 SIGNOFF_LANE := signoff/ingoda_lane.toml
 SIGNOFF_CHIP := signoff/ingoda_chip.toml
+SIGNOFF_ECO := signoff/ingoda_chip_eco.toml
 
 ci:
 	signoff run $(SIGNOFF_CHIP) --only lock,design,bench,coverage,mutants --out build/signoff_ci/ingoda_chip
@@ -190,6 +194,8 @@ ci:
 	$(MAKE) --no-print-directory scan-balance-ingoda_lane scan-balance-bad-lane CHECK_STAGE=3_place
 	$(MAKE) --no-print-directory fourstate fourstate-bad latency latency-bad
 	$(MAKE) --no-print-directory handoff-lib-bad
+	$(MAKE) --no-print-directory eco-src regs-unit regs-unit-bad
+	signoff run $(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out build/signoff_ci/ingoda_chip_eco
 
 # Sign-off
 # Both levels from their sources to GDS, the lane's views from its routed
@@ -208,9 +214,15 @@ layout:
 	$(MAKE) --no-print-directory ingoda_chip-finish ABSTRACT_SOURCE=6_final
 	$(MAKE) --no-print-directory ingoda_chip-gds ABSTRACT_SOURCE=6_final
 
+# Release 1.1 is the ECO on the released chip (mk/eco.mk): its layout is
+# built after release 1.0's, signed off with its own configuration, and
+# the own checks run on both chip layouts.
 signoff: layout
 	status=0; \
+	$(MAKE) --no-print-directory eco-layout || status=1; \
 	signoff run $(SIGNOFF_LANE) -j $(NUM_CORES) --out build/signoff/ingoda_lane || status=1; \
 	signoff run $(SIGNOFF_CHIP) -j $(NUM_CORES) --out build/signoff/ingoda_chip || status=1; \
+	signoff run $(SIGNOFF_ECO) -j $(NUM_CORES) --out $(ECO_SIGNOFF)/ingoda_chip || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(OWN_BAD_CASES) || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-checks-bad || status=1; \
 	exit $$status

@@ -1,6 +1,7 @@
 # Own checks: starting utilization, macro pins, scan chains and supply current
 
-CHECKS_DIR := $(BUILD)/checks
+# CHECKS_DIR and SCAN_ORDER can be moved, for the checks of another layout
+CHECKS_DIR ?= $(BUILD)/checks
 openroad_check = openroad -no_init -no_splash -exit
 
 # Netlist of a level at CHECK_STAGE, Verilog where the flow wrote it
@@ -50,7 +51,8 @@ macro-pins-bad:
 # Scan chain balance
 # The chip's run reads the lane's chain lengths, so the lane goes first.
 # SCAN_RESULTS_ingoda_chip, SCAN_RESULTS_ingoda_lane and SCAN_LANE_ABSTRACT
-# point both scan checks at a saved copy of a run.
+# point both scan checks at a saved copy of a run. SCAN_SYNTH_<level> names
+# the synthesized netlist when the results have none, as an ECO's do.
 SCAN_DIR := $(CHECKS_DIR)/scan_balance
 BAD_SCAN_LANE := tests/cases/scan_balance/lane_bad
 BAD_SCAN_CHIP := tests/cases/scan_balance/chip_bad
@@ -58,7 +60,8 @@ SCAN_LANE_ABSTRACT ?= $(BUILD)/ingoda_lane/abstract
 scan_results = $(or $(SCAN_RESULTS_$(1)),$(call results,$(1)))
 scan_netlist = $(firstword $(wildcard $(call scan_results,$(1))/$(CHECK_STAGE).v $(call scan_results,$(1))/$(CHECK_STAGE).odb) \
 	$(call scan_results,$(1))/$(CHECK_STAGE).v)
-scan_views = LEVEL=$(1) NETLIST=$(call scan_netlist,$(1)) SYNTH_NETLIST=$(call scan_results,$(1))/1_2_yosys.v \
+scan_synth = $(or $(SCAN_SYNTH_$(1)),$(call scan_results,$(1))/1_2_yosys.v)
+scan_views = LEVEL=$(1) NETLIST=$(call scan_netlist,$(1)) SYNTH_NETLIST=$(call scan_synth,$(1)) \
 	LANE_ABSTRACT=$(SCAN_LANE_ABSTRACT)
 
 scan-balance: scan-balance-ingoda_chip
@@ -87,7 +90,7 @@ scan-balance-bad-chip: scan-balance-ingoda_lane
 # Scan chain order
 # The chip's order file takes the cells inside each lane from the lane's
 # own run, so the lane goes first.
-SCAN_ORDER := $(BUILD)/handoff/scan/ingoda_chip.order
+SCAN_ORDER ?= $(BUILD)/handoff/scan/ingoda_chip.order
 SCAN_LANE_ORDER := $(CHECKS_DIR)/scan_order/ingoda_lane.order
 
 scan-order: scan-order-ingoda_chip

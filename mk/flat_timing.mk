@@ -4,7 +4,7 @@
 OWN_CHECK_TARGETS += flat-timing
 OWN_BAD_TARGETS += flat-timing-bad
 
-FLAT_BUILD := $(BUILD)/flat_timing
+FLAT_BUILD ?= $(BUILD)/flat_timing
 FLAT_MODES := func shift bist
 FLAT_CORNERS := slow fast
 FLAT_THREADS ?= 4

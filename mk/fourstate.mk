@@ -1,8 +1,11 @@
 # Four-state reset simulation of the chip in Icarus Verilog
 
-FOURSTATE_DIR := $(BUILD)/verif/fourstate
+# FOURSTATE_DIR and FOURSTATE_DESIGN can be moved to another build of the
+# chip, such as the ECO's patched sources (designs/ingoda_chip_eco.json)
+FOURSTATE_DIR ?= $(BUILD)/verif/fourstate
+FOURSTATE_DESIGN ?= designs/ingoda_chip.json
 FOURSTATE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-FOURSTATE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ingoda_chip.json'))['files']))")
+FOURSTATE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(FOURSTATE_DESIGN)'))['files']))")
 FOURSTATE_BENCH := tests/fourstate/fourstate_tb.sv
 FOURSTATE_BAD := tests/cases/fourstate/bist_ctrl.sv
 
@@ -41,7 +44,7 @@ fourstate: $(FOURSTATE_DIR)/sg13g2_io.v
 # The copy of bist_ctrl that leaves bist_done out of its reset must fail.
 fourstate-bad: $(FOURSTATE_DIR)/sg13g2_io.v
 	iverilog $(FOURSTATE_FLAGS) -o $(FOURSTATE_DIR)/bad.vvp $(FOURSTATE_LIBS) \
-	  $(patsubst rtl/bist_ctrl.sv,$(FOURSTATE_BAD),$(FOURSTATE_RTL)) $(FOURSTATE_BENCH) \
+	  $(patsubst %rtl/bist_ctrl.sv,$(FOURSTATE_BAD),$(FOURSTATE_RTL)) $(FOURSTATE_BENCH) \
 	  > $(FOURSTATE_DIR)/bad_compile.log 2>&1 || { cat $(FOURSTATE_DIR)/bad_compile.log; exit 1; }
 	vvp -n $(FOURSTATE_DIR)/bad.vvp +mode=func > $(FOURSTATE_DIR)/bad.log 2>&1; true
 	grep -qx 'FOURSTATE FAIL' $(FOURSTATE_DIR)/bad.log

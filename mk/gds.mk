@@ -1,6 +1,6 @@
 # Finished chip GDS: the PDK's seal ring and density fill on the routed chip
 
-GDS_WORK := $(BUILD)/gds
+GDS_WORK ?= $(BUILD)/gds
 CHIP_GDS_DIR := $(call results,ingoda_chip)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_THREADS ?= 4
@@ -20,6 +20,15 @@ $(CHIP_GDS_DIR)/ingoda_chip.gds: $(CHIP_GDS_DIR)/6_final.gds flow/scripts/chip_g
 	$(GDS_PYTHON) flow/scripts/gds_density.py $(GDS_WORK)/ingoda_chip.gds --top ingoda_chip \
 	  --threads $(GDS_THREADS) > $(GDS_WORK)/density.rpt || { cat $(GDS_WORK)/density.rpt; exit 1; }
 	cp $(GDS_WORK)/ingoda_chip.gds $@
+
+# Density of the finished GDS in the results, measured again without a GDS
+# build, for the checks of another layout
+.PHONY: gds-density
+gds-density:
+	mkdir -p $(GDS_WORK)
+	$(GDS_PYTHON) flow/scripts/gds_density.py $(CHIP_GDS_DIR)/ingoda_chip.gds --top ingoda_chip \
+	  --threads $(GDS_THREADS) > $(GDS_WORK)/gds_density.rpt 2>&1; \
+	  status=$$?; cat $(GDS_WORK)/gds_density.rpt; exit $$status
 
 ingoda_chip-gds-bad:
 	mkdir -p $(GDS_WORK)
