@@ -269,3 +269,71 @@ gave a third set of cases, answered by runs C14 to C16.
      - Comments give the action and its reason; the history moved to the
        run records.
      - ``runs/flow_history.rst``
+
+Release 1.1 review
+------------------
+
+The plan of the line-target ECO was read against the released interface,
+the register RTL, the floorplan and the test notes. The runs named here
+are the ECO's (``doc/eco.rst``) and the bench runs of the 1.1 bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A new register's clock leaf chosen by distance and free fanout
+       alone lands on the early pad-register leaves (about 2 ns ahead of
+       the block's mean) or the inverted SPI leaf; ``LINE_TARGET[3]`` on
+       the ``irq`` leaf would reach ``spi_read_data[3]`` about 1.1 ns
+       before its capture edge.
+     - serious
+     - Leaves of the plain ``core_clk`` tree within 50 ps of the block's
+       mean arrival, never the early or SPI leaves; a new leaf buffer
+       only where none has room, listed under ``except``.
+     - ECO run: every new register's leaf and arrival in the placement
+       report (2.797 to 2.852 ns against a mean of 2.809 ns), no leaf
+       buffer; sign-off's hold in every mode at the fast corner and the
+       frozen clock-tree item
+   * - E2
+     - New registers stitched at the chain ends, by the scan-out muxes at
+       the east pads, would need some ten wires of 2.3 mm or more.
+     - serious
+     - Each new register is spliced after the nearest chip-level scan
+       register with room; the chain order file is written again.
+     - ``eco-checks``: scan balance, ``eco-scan-flops`` and the scan shift
+       simulation on the ECO netlist; sign-off's electrical items
+   * - E3
+     - Release 1.0 firmware breaks on 1.1: a changed ``ID`` fails a mask
+       test, and a reset target of 0 sets ``STATUS`` bit 8 after 65,536
+       lines.
+     - serious
+     - ``ID`` unchanged, ``REVISION`` at 0x08 reads 1, the compare starts
+       disarmed and is armed by a write of ``LINE_TARGET``.
+     - bench ``errors`` (``ID``, ``REVISION``, ``STATUS`` after traffic
+       with the target never written); ``regs-unit`` (65,536 increments
+       unarmed)
+   * - E4
+     - A target written at, or just behind, the count is missed until the
+       wrap; a write in the cycle of the increment compares with the old
+       target.
+     - minor
+     - A write whose target equals the count at the end of its cycle sets
+       the bit at once; a passed target waits for the wrap, and firmware
+       reads ``LINE_COUNT`` back.
+     - ``regs-unit``: write in the cycle of the increment, at the count,
+       one behind it, the wrap; bench ``band`` (write at the count,
+       same-cycle sweeps)
+   * - E5
+     - The register block's site taken from the first floorplan, not the
+       as-built layout.
+     - minor
+     - ``eco/place.tcl`` finds ``u_regs`` in the released database by
+       name.
+     - ECO run: the block's centre and box in the placement report and
+       the picture of the changed area (``runs/eco_area.png``)

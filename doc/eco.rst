@@ -86,7 +86,7 @@ Cell count of the plan
 ----------------------
 
 The plan's count of added cells, against which sign-off holds the ECO at
-no more than twice as many (``cells_added`` at most 638):
+no more than twice as many (``cells_added`` at most 688):
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +99,17 @@ no more than twice as many (``cells_added`` at most 638):
      - 19
    * - Buffers beside far drivers
      - 3
+   * - Buffers that keep every net within the fanout limit of 8
+     - 25
    * - Delay cells for hold, at most one on each new scan connection
        (into and out of each new register)
      - 38
    * - Total
-     - 319
+     - 344
+
+The router's antenna diodes are not in the plan. Sign-off counts them
+among the added cells, because the whole chip is routed again and the
+router's antenna rounds place their diodes anew.
 
 Placement
 ---------
@@ -121,6 +127,14 @@ net whose driver lies more than 200 um from the block reads it through a
 buffer beside that driver. Without that buffer the new wire loaded
 ``bist_fail``'s register, which also drives its pad, and its output path
 lost 0.23 ns in the placement estimate.
+
+No net may drive more than 8 loads (antenna diodes aside), the fanout
+limit of sign-off. A net that the patch takes past it keeps its old loads, and the new
+ones go behind buffers, one for each group of up to seven nearby loads.
+Where the net is already full, as the leaves of the reset tree are, the
+buffers hang on the first net up the tree with room. The first routed ECO
+had no such step and failed sign-off's fanout items on 19 pins (up to 23
+loads on one buffer of the register block).
 
 Clock
 -----
@@ -141,9 +155,11 @@ Scan
 Each new register is spliced into its chain after the nearest chip-level
 scan register whose output feeds another register's scan input: the new
 register takes that output on SCD and the old successor takes the new
-register's output. SCE comes from the same net as its predecessor's, and
-RESET_B from the nearest register of the block that is reset by
-``rst_n``. The chain order file is written again from the ECO's netlist.
+register's output. SCE comes from its predecessor's net, or the nearest
+scan-enable net with room where that one is full, and
+RESET_B from the nearest net of ``rst_n``'s buffer tree with room under
+the fanout limit (18 nets). The chain order file is written again from
+the ECO's netlist.
 
 Hold
 ----
@@ -177,4 +193,4 @@ the released routed database and keeps ports, pins, pin order, outline,
 placement and the clock tree. The cells that the sweep removed and the new
 clock sinks are listed under ``except``, by name, as
 ``eco/frozen_except.py`` writes them from the placement step's report. Its
-own goals are no start cell moved and at most 638 cells added.
+own goals are no start cell moved and at most 688 cells added.

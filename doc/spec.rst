@@ -544,3 +544,26 @@ test register leaves reset on the same edge, and before that edge every
 one of them holds its reset value. The controller's run level falls when
 ``test_mode`` falls after the test, so a soft reset during the read-out
 never starts a collar again.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Made as
+   * - 1.0
+     - First release
+     - the full flow from ``rtl/`` (``make layout``)
+   * - 1.1
+     - Line-target interrupt: ``LINE_TARGET`` (0x07), ``REVISION``
+       (0x08, reads 1), ``STATUS`` and ``IRQ_ENABLE`` bit 8 (interface
+       specification, "Release 1.1: line-target interrupt")
+     - a functional ECO on release 1.0's routed chip, with the sources
+       frozen and the change in ``eco/`` (``doc/eco.rst``)
+
+A 1.1 part reads 1 at ``REVISION`` and a 1.0 part 0, as at every unused
+address. Everything else that release 1.0's firmware can see is the same
+on both.

@@ -480,3 +480,50 @@ from the last digit of that text: ``u_lane[2].u_attr`` is bit 2,
 ``u_span_fifo.u_ram.u_ram_1`` is bit LANES + 1 and
 ``u_out_fifo.u_ram.u_ram_0`` is bit LANES + 2. The faulty word is at
 address 0x0A5, with one data bit stuck at 1.
+
+Release 1.1
+-----------
+
+Release 1.1's line-target compare is checked at two levels. The chip
+bench keeps its twelve runs, the most it may have, and the patch
+``eco/tb.patch`` adds the new checks to two of them. The model takes a
+revision (``new(lanes, revision)``); with the default of 0 it is release
+1.0's model, and the release bench gives the same twelve results with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - New checks
+   * - ``errors``
+     - ``ID`` still 0x1D04, ``REVISION`` reads 1 and ignores writes,
+       ``LINE_TARGET`` reads back, ``IRQ_ENABLE`` bits 15:9 read 0, and,
+       with every enable set and the target never written, ``STATUS``
+       reads 0 after traffic and a core reset and ``irq`` never rises
+   * - ``band``
+     - a target reached mid-band with and without its enable, cleared by
+       RW1C and not set again, a write at the count, a core reset
+       mid-band that keeps the target, and two sweeps of a write and of a
+       clear across the cycle of an increment
+
+The chip bench cannot reach the count's wrap (65,536 lines) in its time
+budget, nor aim a write at one cycle. ``tests/regs/regs_tb.sv`` drives
+``regs`` alone and covers the write in the cycle of an increment, a write
+at the count and one behind it, 65,536 increments unarmed, the wrap, the
+core reset and ``rst_n``, 21 checks in all (``make regs-unit``). On
+release 1.0's ``regs`` 17 of them fail (``make regs-unit-bad``, an own
+test in ``make ci``). A first form of the unit bench also drove
+``line_done`` while ``core_rst_n`` held the count; there the RTL compares
+a target of 0 with 1 and only arms. The chip cannot do that, because the
+formatter's ``line_done`` register is cleared by the same reset, and the
+interface specification now says so, so that case is not in the bench.
+
+On the patched RTL the sign-off command's coverage is 99.84% of lines and
+99.80% of branches, and its mutants are caught 27 of 30 and 20 of 20. The
+three survivors are release 1.0's, in ``formatter``, ``clock_gate`` and
+``ingoda_lane``, argued above. Every mutant of ``regs`` drawn was caught,
+with the sign-off seed and with seeds 2, 3 and 4 run as well. Seeds 2 and
+3 pass the bars; seed 4 catches 23 of 30, below the 85% bar, and all of
+its survivors lie in release 1.0's modules (decoder, lanes, memory test). The new
+checks were also seen to fail on release 1.0's RTL: ``errors`` and
+``band`` fail there and the other ten runs pass.

@@ -355,6 +355,18 @@ foreach inst $unplaced {
   $inst setPlacementStatus PLACED
 }
 
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set limit $::env(ECO_MAX_FANOUT)
+
 # Timing view of the routed release: the flow's SDC after the tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -468,10 +480,41 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each new register: nearest leaf with room, nearest scan link, nearest reset pin
+# Reset nets: the whole buffer tree of the block's rst_n, from its root
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set reset_nets {}
+set reset_ref [lindex [lindex $new_registers 0] 1]
+set first [lindex [dict get $reset_ref pins] 0]
+set pending [list [tree_root [[[$block findInst [lindex $first 0]] findITerm [lindex $first 1]] getNet]]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] rx ry
+    lappend reset_nets [list $net $rx $ry]
+  }
+  foreach iterm [signal_loads $net] {
+    if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+}
+note "reset: [llength $reset_nets] nets in the tree of rst_n"
+
+# Each new register: nearest leaf, scan link and reset net with room
 set used [dict create]
 foreach item $new_registers {
-  lassign $item inst reset_ref
+  set inst [lindex $item 0]
   lassign [$inst getLocation] x y
 
   set best ""
@@ -498,6 +541,9 @@ foreach item $new_registers {
   set best ""
   foreach link $links {
     lassign $link from load lx ly
+    if {[llength [signal_loads [[$from findITerm Q] getNet]]] >= $limit} {
+      continue
+    }
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $link
@@ -507,28 +553,41 @@ foreach item $new_registers {
   lassign $best from load
   set q_net [[$from findITerm Q] getNet]
   set scan_enable [[$from findITerm SCE] getNet]
+  if {[llength [signal_loads $scan_enable]] >= $limit} {
+    set scan_enable ""
+    foreach link $links {
+      lassign $link other other_load lx ly
+      set net [[$other findITerm SCE] getNet]
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {[llength [signal_loads $net]] < $limit && ($scan_enable eq "" || $distance < $enable_distance)} {
+        set scan_enable $net
+        set enable_distance $distance
+      }
+    }
+  }
   $load disconnect
   $load connect [[$inst findITerm Q] getNet]
   [$inst findITerm SCD] connect $q_net
   [$inst findITerm SCE] connect $scan_enable
   set links [lmap link $links {expr {[lindex $link 1] eq $load ? [list $inst $load $x $y] : $link}}]
+  if {$scan_enable eq ""} {
+    error "eco: no scan enable net with room for [$inst getName]"
+  }
 
   set best ""
-  foreach pin [dict get $reset_ref pins] {
-    lassign $pin reset_inst pin_name
-    set other [$block findInst $reset_inst]
-    if {$other eq "NULL" || [[$other findITerm $pin_name] getNet] eq "NULL"} {
+  foreach item $reset_nets {
+    lassign $item net rx ry
+    if {[llength [signal_loads $net]] >= $limit} {
       continue
     }
-    lassign [$other getLocation] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best [[$other findITerm $pin_name] getNet]
+      set best $net
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "eco: no reset net for [$inst getName]"
+    error "eco: no reset net with room for [$inst getName]"
   }
   [$inst findITerm RESET_B] connect $best
 
@@ -536,6 +595,76 @@ foreach item $new_registers {
     [lindex [lsearch -inline -index 0 $candidates $leaf] 2] [$from getName] [$best getName]]
 }
 global_connect
+
+# Fanout
+# A net that the patch gives more than ECO_MAX_FANOUT loads (antenna diodes
+# aside) keeps its old loads, and the new ones go behind buffers, one per
+# group of loads near each other.
+set fanout_master [$db findMaster sg13g2_buf_2]
+set fanout_count 0
+set touched_nets [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched_nets {
+  set loads [signal_loads $net]
+  if {[llength $loads] <= $limit} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set new_driver [expr {$driver ne "NULL" && [lsearch -exact $added [$driver getInst]] >= 0}]
+  set movable {}
+  foreach iterm $loads {
+    if {$new_driver || [lsearch -exact $added [$iterm getInst]] >= 0} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend movable [list $iterm $x $y]
+    }
+  }
+  set kept [expr {[llength $loads] - [llength $movable]}]
+  set groups [expr {([llength $movable] + $limit - 2) / ($limit - 1)}]
+  # A full net of a buffer tree takes the buffers on the first net up the
+  # tree with room
+  set source $net
+  set free [expr {$limit - $kept}]
+  set source_driver $driver
+  while {$free < $groups} {
+    if {$source_driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$source_driver getInst] getMaster] getName]]} {
+      error "eco: $name keeps $kept loads and needs $groups buffers, over the fanout limit"
+    }
+    set source [[[$source_driver getInst] findITerm A] getNet]
+    set source_driver [$source getFirstOutput]
+    set free [expr {$limit - [llength [signal_loads $source]]}]
+  }
+  set movable [lsort -integer -index 1 $movable]
+  set size [expr {([llength $movable] + $groups - 1) / $groups}]
+  for {set offset 0} {$offset < [llength $movable]} {incr offset $size} {
+    set group [lrange $movable $offset [expr {$offset + $size - 1}]]
+    set buffer [odb::dbInst_create $block $fanout_master "${prefix}eco_fanout_$fanout_count"]
+    set out [odb::dbNet_create $block "${prefix}eco_fanout_net_$fanout_count"]
+    $out setSigType SIGNAL
+    incr fanout_count
+    set sx 0
+    set sy 0
+    foreach item $group {
+      lassign $item iterm x y
+      $iterm disconnect
+      $iterm connect $out
+      incr sx $x
+      incr sy $y
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+  }
+}
+note "fanout: $fanout_count buffers"
 
 # Legal places: only new cells move
 proc legalize {} {

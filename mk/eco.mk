@@ -94,3 +94,14 @@ eco-signoff: eco-layout
 eco-picture:
 	QT_QPA_PLATFORM=offscreen $(call orfs_eco,$(ECO_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/picture.tcl OR_ARGS=-gui \
 	  RUN_LOG_NAME_STEM=eco_picture ECO_RELEASE_ODB=$(RELEASE_RESULTS)/6_final.odb ECO_PICTURE=$(ECO_WORK)/eco_area.png
+
+# Hand-off of release 1.1: the views of the ECO's layout and of its
+# sign-off, with the release's lane; release 1.0's stay in build/handoff
+ECO_HANDOFF := $(BUILD)/handoff_1.1
+.PHONY: eco-handoff
+eco-handoff:
+	test -f $(ECO_SIGNOFF)/ingoda_chip/report.json || { echo "eco-handoff: run make eco-signoff first"; exit 1; }
+	ln -sfn $(BUILD)/signoff/ingoda_lane $(ECO_SIGNOFF)/ingoda_lane
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) HANDOFF_SIGNOFF=$(ECO_SIGNOFF) \
+	  RESULTS_ingoda_chip=$(ECO_RESULTS) SCAN_RESULTS_ingoda_chip=$(ECO_RESULTS) CHECK_STAGE=6_final \
+	  CHECKS_DIR=$(ECO_DIR)/checks SCAN_ORDER=$(ECO_HANDOFF)/scan/ingoda_chip.order
