@@ -102,6 +102,6 @@ ECO_HANDOFF := $(BUILD)/handoff_1.1
 eco-handoff:
 	test -f $(ECO_SIGNOFF)/ingoda_chip/report.json || { echo "eco-handoff: run make eco-signoff first"; exit 1; }
 	ln -sfn $(BUILD)/signoff/ingoda_lane $(ECO_SIGNOFF)/ingoda_lane
-	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) HANDOFF_SIGNOFF=$(ECO_SIGNOFF) \
+	$(MAKE) --no-print-directory handoff-set HANDOFF=$(ECO_HANDOFF) HANDOFF_SIGNOFF=$(ECO_SIGNOFF) \
 	  RESULTS_ingoda_chip=$(ECO_RESULTS) SCAN_RESULTS_ingoda_chip=$(ECO_RESULTS) CHECK_STAGE=6_final \
 	  CHECKS_DIR=$(ECO_DIR)/checks SCAN_ORDER=$(ECO_HANDOFF)/scan/ingoda_chip.order

@@ -60,10 +60,16 @@ handoff_session = echo "handoff: $(1) $(2) $(3)$(if $(4), model)"; \
 	openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_timing.tcl \
 	  > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log; exit 1; }
 
-.PHONY: handoff handoff-inputs handoff-views handoff-copies handoff-lef
+.PHONY: handoff handoff-1.0 handoff-set handoff-inputs handoff-views handoff-copies handoff-lef
 
 # Checks on the finished set, then the manifest
-handoff: handoff-views scan-order
+# make handoff writes release 1.1's views (eco-handoff, mk/eco.mk) and
+# make handoff-1.0 release 1.0's; handoff-set is the set of either
+handoff: eco-handoff
+
+handoff-1.0: handoff-set
+
+handoff-set: handoff-views scan-order
 	HANDOFF=$(HANDOFF) sta -no_init -no_splash -exit scripts/handoff_check_lib.tcl > $(HANDOFF_LOGS)/check_lib.log 2>&1 \
 	  || { cat $(HANDOFF_LOGS)/check_lib.log; exit 1; }
 	grep -v '^Warning' $(HANDOFF_LOGS)/check_lib.log
