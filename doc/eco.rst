@@ -107,9 +107,9 @@ no more than twice as many (``cells_added`` at most 688):
    * - Total
      - 344
 
-The router's antenna diodes are not in the plan. Sign-off counts them
-among the added cells, because the whole chip is routed again and the
-router's antenna rounds place their diodes anew.
+The router's antenna diodes are not in the plan, and sign-off's count of
+added cells leaves them out. Run E2 added 313 cells by that count, and
+the router placed 100 new diodes (``runs/eco_1.rst``).
 
 Placement
 ---------

@@ -196,6 +196,14 @@ period after each rising edge, as a lockup latch would, so chain 0 has
 1,093 flops but shifts in 1,092 cycles, and after a load positions 640
 and 641 hold the same bit. No other chain has a falling-edge flop.
 
+Release 1.1 adds 19 scan flops, each spliced into its chain after the
+nearest chip-level flop (doc/eco.rst). On the ECO's layout (run E2)
+chain 5 has 1,094 flops and chain 6 1,110; the other chains are as
+above. A load of a 1.1 part therefore takes 1,110 cycles, and its chain
+order file is ``build/handoff_1.1/scan/ingoda_chip.order`` (``make
+eco-handoff``). ``make eco-checks`` runs the scan balance and shift
+simulation on that layout, with the new flops in the chains.
+
 ``make scan-shift`` simulates the shift on the final netlists with these
 lengths. On C19 it passes four patterns through all eight chains with no
 mismatch (``doc/checks.rst``, "Scan shift simulation").

@@ -391,6 +391,32 @@ standard-cell area without fill.
      - 483,178
      - 72.1%
      - `C19 <chip_route_8.rst>`_ (equal to C17; release)
+   * - E1
+     - 6aa6901
+     - chip, ECO
+     - routed
+     - passed, figure not kept
+     - 0
+     - passed, figure not kept
+     - 0
+     - 0 (router); DRC not run
+     - not kept
+     - not kept
+     - not kept
+     - `E1 <eco_1.rst>`_ (fanout over the limit on 19 pins)
+   * - E2
+     - 98494c1
+     - chip, ECO
+     - routed
+     - +0.348
+     - 0
+     - +0.125 / +0.060
+     - 0
+     - 0 (router); DRC passes
+     - 29,022
+     - 486,898
+     - 72.2%
+     - `E2 <eco_1.rst>`_ (release 1.1)
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

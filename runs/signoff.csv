@@ -19,6 +19,26 @@ ingoda_chip,setup_slack_ns,0.440746
 ingoda_chip,synth_cells,22733
 ingoda_chip,timed_endpoints,36781
 ingoda_chip,wire_length_um,1.97762e+06
+ingoda_chip_eco,bench_bist_cycles,5130
+ingoda_chip_eco,bench_cycles_per_run,4
+ingoda_chip_eco,bench_edge_latency,21
+ingoda_chip_eco,bench_func_cycles_per_run,4.002
+ingoda_chip_eco,bench_grouped_cycles_per_run,7.593
+ingoda_chip_eco,bench_power_end_ns,54854.5
+ingoda_chip_eco,bench_power_start_ns,174.5
+ingoda_chip_eco,cell_area_um2,486898
+ingoda_chip_eco,core_area_um2,3.92468e+06
+ingoda_chip_eco,die_area_um2,7.31594e+06
+ingoda_chip_eco,excepted_endpoints,15456
+ingoda_chip_eco,exceptions,24
+ingoda_chip_eco,hold_slack_ns,0.059578
+ingoda_chip_eco,max_delays_ns,58.51
+ingoda_chip_eco,period_ns,8.51
+ingoda_chip_eco,power_mw,145.042
+ingoda_chip_eco,setup_slack_ns,0.347642
+ingoda_chip_eco,synth_cells,22908
+ingoda_chip_eco,timed_endpoints,36960
+ingoda_chip_eco,wire_length_um,2.03379e+06
 ingoda_lane,bench_cycles_per_run,4
 ingoda_lane,bench_func_cycles_per_run,4.002
 ingoda_lane,bench_grouped_cycles_per_run,7.593

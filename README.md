@@ -11,12 +11,20 @@ SPI control, scan and memory BIST.
 
 ![Chip after routing (run C19)](runs/ingoda_chip_final.png)
 
-Both levels are **signed off**: SIGNOFF PASS in the plain run and with the
+![Release 1.1's cells in the register block, highlighted (run E2)](runs/eco_area.png)
+
+## Releases
+
+| Release | Commit | Change | Runs | State |
+|---|---|---|---|---|
+| 1.0 | 0c85620 | First release: both levels from `rtl/` to GDS with `make layout` | L11 (lane), C19 (chip) | signed off |
+| 1.1 | 679c3ee | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst) | E2 (chip), with L11's lane | signed off on this machine's build; the clean-clone run is open |
+
+Release 1.0 is **signed off**: SIGNOFF PASS in the plain run and with the
 release bars. The RTL is frozen at commit aac7c90 (doc/spec.rst, "RTL
-freeze and outline"). The release commit is 0c85620. A fresh clone of it
-with an empty build folder ran `make signoff` to the end in 218 minutes
-(runs L11 and C19, `runs/chip_route_8.rst`), beside a second clean build
-that slowed it:
+freeze and outline"). A fresh clone of 0c85620 with an empty build folder
+ran `make signoff` to the end in 218 minutes (runs L11 and C19,
+`runs/chip_route_8.rst`), beside a second clean build that slowed it:
 
 - The lane (run L11) gave SIGNOFF PASS, 29 checks
   (`runs/signoff_ingoda_lane.txt`), and the chip (run C19) SIGNOFF PASS,
@@ -27,7 +35,8 @@ that slowed it:
   goals, levels and record.
 - Every own check passed and every bad case failed as expected, flat
   timing across both levels included (worst hold +0.037 ns).
-- `make handoff` then built every view (87 files, 367.5 MB).
+- The release's hand-off (now `make handoff-1.0`) then built every view
+  (87 files, 367.5 MB).
 - `signoff run --release` on the same build at the same commit gave
   SIGNOFF PASS on both levels (`runs/signoff_ingoda_lane_release.txt`,
   `runs/signoff_ingoda_chip_release.txt`). At the release bars sign-off
@@ -40,13 +49,47 @@ that slowed it:
   and C19 wrote byte-identical databases and netlists, and their GDS
   files are identical by KLayout's comparison.
 
-The release commit carries the tag `v1.0`. Commits after it change only
-documents, run records and the layout picture.
+Release 1.1 leaves `rtl/`, `tb/`, `constraints/` and `flow/` as release
+1.0 has them, so `make` still builds release 1.0 exactly. Its RTL and
+bench changes are patches in `eco/`, applied to a copy under
+`build/eco/src`, and its layout is a scripted ECO on release 1.0's routed
+database (`make eco-layout`, doc/eco.rst, `runs/eco_1.rst`):
+
+- Run E2 (`runs/eco_1.rst`) was built at commit 98494c1, whose flow
+  inputs 679c3ee keeps, on the release build of run C19: the patch's 259
+  gates and 19 scan registers, 3 buffers beside far drivers, 25 fanout
+  buffers and 7 hold delay cells were added (313 cells), 74 gates of the
+  old read multiplexer were swept, and no start cell moved. The chip was
+  then routed again (0 violations, 0 antenna violations) and finished as
+  in the release.
+- `signoff run signoff/ingoda_chip_eco.toml --release` gave SIGNOFF PASS,
+  32 checks (`runs/signoff_ingoda_chip_eco_release.txt`): the frozen
+  table (ports, pins, pin order, outline, placement and clock tree, with
+  the 74 removed cells and the 19 new sinks listed), goals (no cell moved,
+  313 cells added against at most 688, 16,452 nets routed anew), equivalence with the patched
+  synthesis, the RTL comparison, bench, gate-level simulation, coverage,
+  mutants, timing in all three modes at every corner (setup +0.348 ns,
+  hold +0.060 ns), DRC at the release bars, LVS, antenna, IR drop and
+  record. The plain run of E2 with
+  `--record` gave SIGNOFF PASS, 31 checks, its DRC with the kit's extra
+  rules (863 rules, 0 violations; `runs/signoff_ingoda_chip_eco_e2.txt`),
+  and wrote the ECO's figures into `runs/signoff.csv`.
+- Every own check passed on the ECO's layout and every bad case failed as
+  expected (`make eco-checks eco-checks-bad`): scan balance (1,092 to
+  1,110 flops a chain), the new registers in the chains, the scan shift
+  simulation, four-state, top layer, flat timing (setup +0.198 ns, hold
+  +0.051 ns), lane in chip, density and supply current. The unit
+  testbench of `regs` passes 21 checks and fails 17 on release 1.0's
+  `regs`. `doc/results_1.1.rst` is written from E2's release-bar run.
+- `make eco-handoff` (now also `make handoff`) then wrote every 1.1 view
+  from E2 and its release-bar sign-off into `build/handoff_1.1/` (87
+  files, 368.8 MB), with the chain order file from the ECO's netlist.
 
 ## Targets
 
-Figures from the release commit 0c85620 (runs L11 and C19) unless the row
-names another run.
+Figures of release 1.0, from the release commit 0c85620 (runs L11 and
+C19), unless the row names another run. Release 1.1's are in
+`runs/eco_1.rst` and `doc/results_1.1.rst` (run E2).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -98,7 +141,28 @@ Closed:
   the forwarded clock from `out_clk` (doc/integration.rst, "Timing
   models").
 
+- Release 1.1 as a functional ECO: the interface specification and
+  model first, the RTL and bench patches in `eco/` over the frozen
+  sources, the unit testbench of `regs` (in CI, with its bad case), the
+  scripted ECO stage, the ECO's own sign-off configuration with its
+  `[frozen]` table and goals, the own checks on its layout, the review
+  rows E1 to E5 and their tests (doc/design_review.rst), and the run
+  record `runs/eco_1.rst`.
+
 Open (see `runs/` and the verification plan):
+- Release 1.1 has not been built from a fresh clone with an empty build
+  folder. Its figures come from this machine's build, whose release 1.0
+  part is run C19; `make signoff` of the 1.1 commit from a clean clone is
+  still to be run.
+- The ECO routes the whole chip again, because the router cannot route
+  part of a routed database read from disk (doc/eco.rst, "Routing"), so
+  every wire of release 1.0 may move and paths that the ECO does not
+  touch shift by up to about 0.1 ns (worst setup +0.348 ns against
+  +0.441 ns in C19). A route of the changed nets alone, with the others
+  held, is not built.
+- A mutant draw with seed 4 on the 1.1 configuration catches 23 of 30,
+  below the bar; its survivors are in release 1.0's modules
+  (verification plan, "Release 1.1"). The sign-off's own draw passes.
 - The post-route repair of slew, capacitance and hold
   (`make ingoda_chip-eco`, `flow/scripts/route_eco.tcl`) is not part of
   `make layout`; its trial on a bad copy of the lane is in
@@ -130,15 +194,22 @@ with its floorplan check, the chip's synthesis on the lane's views,
 `signoff run --early` on both levels, and the own checks that need no
 layout (utilization, macro pins, scan balance of the placed lane, the
 four-state simulation and the latency check, each with its bad case,
-and the bad case of the hand-off's Liberty arc check).
+and the bad case of the hand-off's Liberty arc check). For release 1.1 it
+applies the patches in `eco/`, runs the unit testbench of `regs` on the
+patched copy and on release 1.0's `regs` (which must fail), and runs
+`signoff run signoff/ingoda_chip_eco.toml --only
+lock,design,bench,coverage,mutants`. On commit 98494c1 it passed in 14
+minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS (`make
 layout`: the lane, its views from the routed lane, the chip, and the
-chip's seal ring and fill), then runs `signoff run` on each level and
-every own check with its bad case. From an empty build folder it ran in
-176 minutes on a machine of its own (commit 15b6b76, runs L9 and C17) and
+chip's seal ring and fill), then release 1.1's ECO layout (`make
+eco-layout`), then runs `signoff run` on the lane, the released chip and
+the ECO chip, and every own check with its bad case on both chip layouts
+(`make eco-checks eco-checks-bad` for the ECO's). Without the ECO part,
+from an empty build folder, it ran in 176 minutes on a machine of its own (commit 15b6b76, runs L9 and C17) and
 in 218 minutes beside a second build (release commit 0c85620, runs L11 and
-C19), and passed everything in the second. Each flow stage (`make
+C19), and passed everything in the second; that commit had no ECO. Each flow stage (`make
 ingoda_lane-place`, `make ingoda_chip-route` and so on) keeps a stamp of
 its inputs' content and is cleaned and run again when that changes. Other
 targets: `make abstract` (the lane's LEF and Liberty, one corner a
@@ -149,8 +220,11 @@ folder.
 
 ## Hand-off views
 
-`make handoff` writes, from the finished build and its sign-off output,
-into `build/handoff/` with a `MANIFEST.txt` of sizes and SHA-256 sums:
+`make handoff` writes release 1.1's views, from the ECO's layout and its
+sign-off output (`build/signoff_1.1`), into `build/handoff_1.1/`, and
+`make handoff-1.0` release 1.0's into `build/handoff/`, each with a
+`MANIFEST.txt` of sizes and SHA-256 sums. The lane's views are release
+1.0's in both:
 
 | View | `ingoda_chip` | `ingoda_lane` |
 |---|---|---|
