@@ -110,14 +110,28 @@ rules, 0 violations, 88 minutes); its record check is not applicable in a
 recording run. ``make eco-handoff`` wrote every 1.1 view from E2 (87
 files, 368.8 MB).
 
+Repeat from a fresh clone
+-------------------------
+
+E3 repeated the ECO part from committed files: a fresh clone of commit
+b4407f9, with a build folder that held only copies of C19's platform,
+lane and chip results, ran ``make eco-layout`` (55 minutes beside a CI
+run). Its patched synthesis, ``eco_patch.json``, list of removed cells,
+``5_1_eco_place.odb``, ``5_route.odb``, ``6_final.odb`` and ``6_final.v``
+are byte-identical to E2's, and its finished GDS is identical to E2's by
+KLayout's layout comparison (397 cells). Sign-off was not run on E3.
+
 Not run or not checked
 ----------------------
 
 - E1's DRC, levels and goals did not run, because the run was stopped.
-- Neither run was made from a fresh clone: E2 used the release build's
-  folder, with the stamps of the ECO's synthesis, placement and route
-  written for the outputs at hand after the stamp inputs were reorganised
-  (the outputs were built from those same inputs).
+- E2 was built in the release build's folder. After the stamp inputs of
+  the ECO's steps were reorganised, the stamps of its synthesis, placement
+  and route were written for the outputs at hand, which had been built
+  from those inputs; E3, which rebuilt them from the committed files,
+  gave the same databases.
+- No fresh clone has run the whole ``make signoff`` with release 1.1 in
+  it.
 - The full reroute moves paths that the ECO does not touch. E2's worst
   setup path runs inside the formatter (``head[0]`` to ``length_ok[11]``),
   whose wires the router laid again.

@@ -150,10 +150,11 @@ Closed:
   record `runs/eco_1.rst`.
 
 Open (see `runs/` and the verification plan):
-- Release 1.1 has not been built from a fresh clone with an empty build
-  folder. Its figures come from this machine's build, whose release 1.0
-  part is run C19; `make signoff` of the 1.1 commit from a clean clone is
-  still to be run.
+- Release 1.1 has not run `make signoff` from a fresh clone with an empty
+  build folder. Its figures come from this machine's build, whose release
+  1.0 part is run C19. A fresh clone of b4407f9 rebuilt the ECO part from
+  committed files on a copy of C19's results (run E3) and wrote databases
+  byte-identical to E2's and an identical GDS; sign-off was not run on it.
 - The ECO routes the whole chip again, because the router cannot route
   part of a routed database read from disk (doc/eco.rst, "Routing"), so
   every wire of release 1.0 may move and paths that the ECO does not
