@@ -217,12 +217,34 @@ layout:
 # Release 1.1 is the ECO on the released chip (mk/eco.mk): its layout is
 # built after release 1.0's, signed off with its own configuration, and
 # the own checks run on both chip layouts.
+# Two lines of work run side by side once release 1.0's layout is built:
+# the sign-off of the lane, then of the released chip and the own checks
+# on its layout; and the ECO's layout, then its sign-off (which reads the
+# lane's, under build/signoff) and the own checks on the ECO's layout
+# (whose bad scan case reads the release's chain order file). Each step
+# runs whatever the others gave; a failed step writes its name into
+# SIGNOFF_FAILED, and the target fails at the end if any did. The steps'
+# own makes run one job at a time.
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+signoff_step = { $(2); } || { echo "$(1)" >> $(SIGNOFF_FAILED); echo "signoff: step $(1) failed"; }
+
+.PHONY: signoff-steps signoff-lane signoff-chip signoff-eco-layout signoff-eco own-checks eco-own-checks
 signoff: layout
-	status=0; \
-	$(MAKE) --no-print-directory eco-layout || status=1; \
-	signoff run $(SIGNOFF_LANE) -j $(NUM_CORES) --out build/signoff/ingoda_lane || status=1; \
-	signoff run $(SIGNOFF_CHIP) -j $(NUM_CORES) --out build/signoff/ingoda_chip || status=1; \
-	signoff run $(SIGNOFF_ECO) -j $(NUM_CORES) --out $(ECO_SIGNOFF)/ingoda_chip || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(OWN_BAD_CASES) || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks eco-checks-bad || status=1; \
-	exit $$status
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j2 signoff-steps
+	@if test -s $(SIGNOFF_FAILED); then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every step passed"
+
+signoff-steps: own-checks eco-own-checks
+signoff-lane:
+	@$(call signoff_step,lane,signoff run $(SIGNOFF_LANE) -j $(NUM_CORES) --out build/signoff/ingoda_lane)
+signoff-chip: signoff-lane
+	@$(call signoff_step,chip,signoff run $(SIGNOFF_CHIP) -j $(NUM_CORES) --out build/signoff/ingoda_chip)
+own-checks: signoff-chip
+	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -j1 -k $(OWN_CHECKS) $(OWN_BAD_CASES))
+signoff-eco-layout:
+	@$(call signoff_step,eco-layout,$(MAKE) --no-print-directory -j1 eco-layout)
+signoff-eco: signoff-lane signoff-eco-layout
+	@$(call signoff_step,eco-chip,signoff run $(SIGNOFF_ECO) -j $(NUM_CORES) --out $(ECO_SIGNOFF)/ingoda_chip)
+eco-own-checks: signoff-eco own-checks
+	@$(call signoff_step,eco-checks,$(MAKE) --no-print-directory -j1 -k eco-checks eco-checks-bad)
