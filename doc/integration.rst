@@ -211,12 +211,12 @@ between VDD and IOVDD, and no project document gives an IOVDD current.
 Static IR drop at sign-off is 0.92% on VDD and 0.93% on VSS against the
 chip's 2% share of the drop budget (project README, section Targets).
 
-Release 1.1 (run E2, the ECO on C19's layout) draws 145.04 mW over the
-same window, 0.26 mW more, and its static IR drop is 0.92% on VDD and
-0.93% on VSS. Its pads, bond positions and outline are release 1.0's
-(sign-off's frozen check), so the tables on this page hold for both.
-Firmware tells the two apart by ``REVISION`` (0x08), which reads 1 on a
-1.1 part and 0 on a 1.0 part.
+Release 1.1 (runs E2 and E4, the ECO on C19's and C20's equal layouts)
+draws 145.04 mW over the same window, 0.26 mW more, and its static IR drop
+is 0.92% on VDD and 0.93% on VSS. Its pads, bond positions and outline are
+release 1.0's (sign-off's frozen check), so the tables on this page hold
+for both. Firmware tells the two apart by ``REVISION`` (0x08), which reads
+1 on a 1.1 part and 0 on a 1.0 part.
 
 Pads and board loads
 --------------------

@@ -197,8 +197,8 @@ period after each rising edge, as a lockup latch would, so chain 0 has
 and 641 hold the same bit. No other chain has a falling-edge flop.
 
 Release 1.1 adds 19 scan flops, each spliced into its chain after the
-nearest chip-level flop (doc/eco.rst). On the ECO's layout (run E2)
-chain 5 has 1,094 flops and chain 6 1,110; the other chains are as
+nearest chip-level flop (doc/eco.rst). On the ECO's layout (runs E2 and
+E4) chain 5 has 1,094 flops and chain 6 1,110; the other chains are as
 above. A load of a 1.1 part therefore takes 1,110 cycles, and its chain
 order file is ``build/handoff_1.1/scan/ingoda_chip.order`` (``make
 eco-handoff``). ``make eco-checks`` runs the scan balance and shift

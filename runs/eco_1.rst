@@ -130,8 +130,8 @@ Not run or not checked
   and route were written for the outputs at hand, which had been built
   from those inputs; E3, which rebuilt them from the committed files,
   gave the same databases.
-- No fresh clone has run the whole ``make signoff`` with release 1.1 in
-  it.
+- No fresh clone had run the whole ``make signoff`` with release 1.1 in
+  it when E2 was recorded; run E4 did so later (``release_1_1.rst``).
 - The full reroute moves paths that the ECO does not touch. E2's worst
   setup path runs inside the formatter (``head[0]`` to ``length_ok[11]``),
   whose wires the router laid again.

@@ -417,6 +417,45 @@ standard-cell area without fill.
      - 486,898
      - 72.2%
      - `E2 <eco_1.rst>`_ (release 1.1)
+   * - L12
+     - bf21b70
+     - lane
+     - routed
+     - +0.098
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0; DRC passes
+     - 11,123
+     - 180,879
+     - 76.5%
+     - `release 1.1 <release_1_1.rst>`_ (equal to L11; new machine)
+   * - C20
+     - bf21b70
+     - chip
+     - routed
+     - +0.497
+     - 0
+     - +0.136 / +0.054
+     - 0
+     - 0 (router); DRC passes
+     - 28,683
+     - 483,178
+     - 72.1%
+     - `release 1.1 <release_1_1.rst>`_ (equal to C19; new machine)
+   * - E4
+     - bf21b70
+     - chip, ECO
+     - routed
+     - +0.348
+     - 0
+     - +0.125 / +0.060
+     - 0
+     - 0 (router); DRC passes
+     - 29,022
+     - 486,898
+     - 72.2%
+     - `release 1.1 <release_1_1.rst>`_ (release 1.1 from a fresh clone; figures equal to E2's)
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

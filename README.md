@@ -9,45 +9,50 @@ engine. It is a full chip in IHP SG13G2 at 117.5 MHz: a 72-pad ring, four
 compositing lanes hardened as one partition (`ingoda_lane`), eight SRAMs,
 SPI control, scan and memory BIST.
 
-![Chip after routing (run C19)](runs/ingoda_chip_final.png)
+![Chip after routing (run C19; C20 is byte-identical)](runs/ingoda_chip_final.png)
 
-![Release 1.1's cells in the register block, highlighted (run E2)](runs/eco_area.png)
+![Release 1.1's cells in the register block, highlighted (run E4)](runs/eco_area.png)
 
 ## Releases
 
 | Release | Commit | Change | Runs | State |
 |---|---|---|---|---|
-| 1.0 | 0c85620 | First release: both levels from `rtl/` to GDS with `make layout` | L11 (lane), C19 (chip) | signed off |
-| 1.1 | 679c3ee | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst) | E2 (chip), with L11's lane | signed off on this machine's build; the clean-clone run is open |
+| 1.0 | 0c85620 | First release: both levels from `rtl/` to GDS with `make layout` | L11 (lane), C19 (chip); rebuilt equal as L12 and C20 | signed off |
+| 1.1 | bf21b70 | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst); the design's inputs are those of 679c3ee | E4 (chip), with L12's lane | signed off |
 
-Release 1.0 is **signed off**: SIGNOFF PASS in the plain run and with the
-release bars. The RTL is frozen at commit aac7c90 (doc/spec.rst, "RTL
-freeze and outline"). A fresh clone of 0c85620 with an empty build folder
-ran `make signoff` to the end in 218 minutes (runs L11 and C19,
-`runs/chip_route_8.rst`), beside a second clean build that slowed it:
+Both releases are **signed off**: SIGNOFF PASS in the plain runs and with
+the release bars. The figures below are those of one run: a fresh clone
+of commit bf21b70 with an empty build folder, on a newly set-up machine,
+ran `make signoff` to the end in 3 h 42 min (runs L12, C20 and E4,
+`runs/release_1_1.rst`). Against 679c3ee, the commit that brought
+release 1.1 in, bf21b70 adds the ECO's recorded figures, documents and
+records, and runs the Makefile's `signoff` steps in two lines side by
+side; the design's, flow's and sign-off configurations' inputs are
+679c3ee's.
 
-- The lane (run L11) gave SIGNOFF PASS, 29 checks
-  (`runs/signoff_ingoda_lane.txt`), and the chip (run C19) SIGNOFF PASS,
-  31 checks, the record check included (`runs/signoff_ingoda_chip_c19.txt`):
+Release 1.0. The RTL is frozen at commit aac7c90 (doc/spec.rst, "RTL
+freeze and outline"), and the release commit is 0c85620, whose clean
+build C19/L11 (`runs/chip_route_8.rst`) signed off in the same way.
+
+- C20 and L12 are byte-identical to C19 and L11 in every stage database
+  and netlist, so the release repeats on a new machine.
+- The lane (run L12) gave SIGNOFF PASS, 29 checks
+  (`runs/signoff_ingoda_lane.txt`), and the chip (run C20) SIGNOFF PASS,
+  31 checks, the record check included (`runs/signoff_ingoda_chip_c20.txt`):
   every timing item in every mode and corner (setup +0.441 ns, hold
-  +0.054 ns), antenna, DRC, LVS, IR drop, power, equivalence, the RTL
-  comparison, crossings, gate-level simulation, bench, coverage, mutants,
-  goals, levels and record.
+  +0.054 ns), antenna, DRC (863 rules, 0 violations), LVS, IR drop,
+  power, equivalence, the RTL comparison, crossings, gate-level
+  simulation, bench, coverage, mutants, goals, levels and record.
 - Every own check passed and every bad case failed as expected, flat
   timing across both levels included (worst hold +0.037 ns).
-- The release's hand-off (now `make handoff-1.0`) then built every view
-  (87 files, 367.5 MB).
-- `signoff run --release` on the same build at the same commit gave
-  SIGNOFF PASS on both levels (`runs/signoff_ingoda_lane_release.txt`,
+- `signoff run --release` on the same build gave SIGNOFF PASS on both
+  levels (`runs/signoff_ingoda_lane_release.txt`,
   `runs/signoff_ingoda_chip_release.txt`). At the release bars sign-off
   leaves out the kit's extra DRC rules on a design of over 10,000 cells,
-  so the release run's chip DRC ran 591 rules; the plain run ran 863,
-  with 0 violations as well. `doc/results.rst` is written from the release
-  run.
-- The chip built the same three times at its pinned thread count: C17,
-  C18 (a clean build of commit 1b6d226, whose flow inputs are the same)
-  and C19 wrote byte-identical databases and netlists, and their GDS
-  files are identical by KLayout's comparison.
+  so the release runs' chip DRC ran 591 rules; the plain runs ran 863,
+  with 0 violations as well. `doc/results.rst` is written from C20's
+  release run; every figure in it equals C19's.
+- `make handoff-1.0` then built every release 1.0 view (87 files, 367.5 MB).
 
 Release 1.1 leaves `rtl/`, `tb/`, `constraints/` and `flow/` as release
 1.0 has them, so `make` still builds release 1.0 exactly. Its RTL and
@@ -55,60 +60,62 @@ bench changes are patches in `eco/`, applied to a copy under
 `build/eco/src`, and its layout is a scripted ECO on release 1.0's routed
 database (`make eco-layout`, doc/eco.rst, `runs/eco_1.rst`):
 
-- Run E2 (`runs/eco_1.rst`) was built at commit 98494c1, whose flow
-  inputs 679c3ee keeps, on the release build of run C19: the patch's 259
-  gates and 19 scan registers, 3 buffers beside far drivers, 25 fanout
-  buffers and 7 hold delay cells were added (313 cells), 74 gates of the
-  old read multiplexer were swept, and no start cell moved. The chip was
-  then routed again (0 violations, 0 antenna violations) and finished as
-  in the release.
+- Run E4 added the patch's 259 gates and 19 scan registers, 3 buffers
+  beside far drivers, 25 fanout buffers and 7 hold delay cells (313
+  cells), swept 74 gates of the old read multiplexer, and moved no start
+  cell. The chip was then routed again (0 violations, 0 antenna
+  violations) and finished as in the release. Run E2, the first build of
+  the same ECO on C19, gave the same cells and the same figures.
+- The plain run of E4 in `make signoff` gave SIGNOFF PASS, 32 checks
+  (`runs/signoff_ingoda_chip_eco_e4.txt`), DRC with the kit's extra rules
+  (863 rules, 0 violations) and the record check against the figures
+  that E2 wrote into `runs/signoff.csv` included.
 - `signoff run signoff/ingoda_chip_eco.toml --release` gave SIGNOFF PASS,
   32 checks (`runs/signoff_ingoda_chip_eco_release.txt`): the frozen
   table (ports, pins, pin order, outline, placement and clock tree, with
-  the 74 removed cells and the 19 new sinks listed), goals (no cell moved,
-  313 cells added against at most 688, 16,452 nets routed anew), equivalence with the patched
-  synthesis, the RTL comparison, bench, gate-level simulation, coverage,
-  mutants, timing in all three modes at every corner (setup +0.348 ns,
-  hold +0.060 ns), DRC at the release bars, LVS, antenna, IR drop and
-  record. The plain run of E2 with
-  `--record` gave SIGNOFF PASS, 31 checks, its DRC with the kit's extra
-  rules (863 rules, 0 violations; `runs/signoff_ingoda_chip_eco_e2.txt`),
-  and wrote the ECO's figures into `runs/signoff.csv`.
+  the 74 removed cells and the 19 new sinks listed), goals (no cell
+  moved, 313 cells added against at most 688), equivalence with the
+  patched synthesis, the RTL comparison, bench, gate-level simulation,
+  coverage, mutants, timing in all three modes at every corner (setup
+  +0.348 ns, hold +0.060 ns), DRC at the release bars, LVS, antenna, IR
+  drop and record.
 - Every own check passed on the ECO's layout and every bad case failed as
   expected (`make eco-checks eco-checks-bad`): scan balance (1,092 to
   1,110 flops a chain), the new registers in the chains, the scan shift
   simulation, four-state, top layer, flat timing (setup +0.198 ns, hold
   +0.051 ns), lane in chip, density and supply current. The unit
   testbench of `regs` passes 21 checks and fails 17 on release 1.0's
-  `regs`. `doc/results_1.1.rst` is written from E2's release-bar run.
-- `make eco-handoff` (now also `make handoff`) then wrote every 1.1 view
-  from E2 and its release-bar sign-off into `build/handoff_1.1/` (87
-  files, 368.8 MB), with the chain order file from the ECO's netlist.
+  `regs`. `doc/results_1.1.rst` is written from E4's release-bar run.
+- `make handoff` then wrote every 1.1 view from E4 and its sign-off into
+  `build/handoff_1.1/` (87
+  files, 368.8 MB), with the chain order file from the ECO's
+  netlist.
 
 ## Targets
 
-Figures of release 1.0, from the release commit 0c85620 (runs L11 and
-C19), unless the row names another run. Release 1.1's are in
-`runs/eco_1.rst` and `doc/results_1.1.rst` (run E2).
+Figures of release 1.0 from runs L12 and C20 (commit bf21b70), which
+equal L11 and C19 of the release commit 0c85620, unless the row names
+another run. Release 1.1's are in `runs/release_1_1.rst` and
+`doc/results_1.1.rst` (run E4).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 8.51 ns | lane +0.098 ns (all modes); chip +0.441 ns in every mode, test-mode pin strobes included (worst: `in_afull` in `bist`; registers +0.497 ns) | sign-off, runs L11 and C19 |
-| Hold at slow and fast | 0 | lane +0.069 ns (fast); chip +0.136 ns (slow) and +0.054 ns (fast) | sign-off, runs L11 and C19 |
+| Core clock, slow corner | 8.51 ns | lane +0.098 ns (all modes); chip +0.441 ns in every mode, test-mode pin strobes included (worst: `in_afull` in `bist`; registers +0.497 ns) | sign-off, runs L12 and C20 |
+| Hold at slow and fast | 0 | lane +0.069 ns (fast); chip +0.136 ns (slow) and +0.054 ns (fast) | sign-off, runs L12 and C20 |
 | Cycles per run, 16 objects | 4.0 | 4.000 | bench `workload` |
 | Grouped runs | reported | 7.593 cycles per run | bench `grouped` |
 | Edge latency | 21 cycles | 21 at the pins, an upper bound that holds 3 cycles of output-link wait; 18 in the pipeline (`make latency`) | bench `latency` |
 | Memory test cycles | 12,000 | 5,130 | bench `bist` |
-| Mutants | 85% and 70% | chip 27 of 30 (90%), 20 of 20 (100%); lane 27 of 30 (90%), 16 of 20 (80%) | sign-off, runs C19 and L11 |
-| Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | sign-off, runs C19 and L11 |
+| Mutants | 85% and 70% | chip 27 of 30 (90%), 20 of 20 (100%); lane 27 of 30 (90%), 16 of 20 (80%) | sign-off, runs C20 and L12 |
+| Coverage, lines and branches | 90% | chip 99.8% and 99.8%; lane 99.6% and 99.4% | sign-off, runs C20 and L12 |
 | Starting utilization | 56% | 56.02% (floorplan check) and 55.82% (`make utilization`, which counts tie cells as synthesized) | doc/floorplan.rst |
-| Standard cells | about 30,000 | 56,825 at LANES = 4 over both levels (sign-off's count); 28,683 at the chip level once routed | doc/spec.rst, run C19 |
-| Die area | at most 7,316,000 um2 | 7,315,943 um2 (2704.80 um square) | sign-off goals, run C19 |
-| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip 0.915% (VDD), 0.930% (VSS) | sign-off, runs L11 and C19 |
-| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C19 |
-| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS, antennas 0 nets | runs L11 and C19 |
+| Standard cells | about 30,000 | 56,825 at LANES = 4 over both levels (sign-off's count); 28,683 at the chip level once routed | doc/spec.rst, run C20 |
+| Die area | at most 7,316,000 um2 | 7,315,943 um2 (2704.80 um square) | sign-off goals, run C20 |
+| Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip 0.915% (VDD), 0.930% (VSS) | sign-off, runs L12 and C20 |
+| Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C20 |
+| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS, antennas 0 nets | runs L12 and C20 |
 | Signal routing on Metal1 to Metal5 | no signal wire above Metal5 | chip: 27,372 nets, none above Metal5, 50 port pins on bond pads; lane: sign-off routing passes | `make top-layer` (chip), sign-off routing (lane) |
-| Gate-level simulation | passes | lane and chip, every item | sign-off, runs L11 and C19 |
+| Gate-level simulation | passes | lane and chip, every item | sign-off, runs L12 and C20 |
 
 ## Closed and open
 
@@ -120,9 +127,10 @@ Closed:
   self-checking chip testbench; all twelve runs pass, and coverage and
   mutants pass, all in CI.
 - RTL freeze, and the chip outline derived from the frozen netlist at 56%.
-- Both levels to GDS from an empty build folder with one `make signoff`
-  at the release commit, SIGNOFF PASS at both levels and every own check
-  passing (runs L11 and C19), and `make handoff` after it.
+- Both levels to GDS from an empty build folder with one `make signoff`,
+  SIGNOFF PASS at both levels and every own check passing: at the
+  release commit (runs L11 and C19) and again with release 1.1 at
+  bf21b70 (runs L12 and C20), and `make handoff-1.0` after it.
 - Antennas: after the router's diode rounds, a flow stage gives each gate
   still in breach a stronger drive and routes its nets again; on C17 two
   rounds left none (`runs/antenna_eco_trial.rst`, `runs/chip_route_7.rst`).
@@ -131,13 +139,14 @@ Closed:
   flow (floorplan clock notes).
 - Repeatable builds: at their pinned thread counts both levels build byte
   for byte the same (`runs/route_repeat.rst`; L9 equals L8, and C17, C18
-  and C19 are equal, `runs/chip_route_8.rst`).
+  and C19 are equal, `runs/chip_route_8.rst`), and C20 and L12, built on
+  a new machine, equal them (`runs/release_1_1.rst`).
 - The flow times both corners in one session; that reads every slack as
   sign-off does except the forwarded clock's, which the flow therefore
   leaves out (`runs/flow_corners.rst`).
 - Hand-off views (`make handoff`), the scan chain order file, the test
   description, the integration notes and the results document
-  (`doc/results.rst`, runs L11 and C19). The chip's Liberty models time
+  (`doc/results.rst`, runs L12 and C20). The chip's Liberty models time
   the forwarded clock from `out_clk` (doc/integration.rst, "Timing
   models").
 
@@ -147,19 +156,20 @@ Closed:
   scripted ECO stage, the ECO's own sign-off configuration with its
   `[frozen]` table and goals, the own checks on its layout, the review
   rows E1 to E5 and their tests (doc/design_review.rst), and the run
-  record `runs/eco_1.rst`.
+  records `runs/eco_1.rst` and `runs/release_1_1.rst`.
+- Release 1.1 signed off from a fresh clone with an empty build folder:
+  `make signoff` at bf21b70 gave SIGNOFF PASS on the lane, the released
+  chip and the ECO chip, every own check passing on both chip layouts
+  and failing on its bad case; `signoff run --release` passed on the
+  ECO's configuration; `make handoff` built every 1.1 view (runs L12, C20
+  and E4).
 
 Open (see `runs/` and the verification plan):
-- Release 1.1 has not run `make signoff` from a fresh clone with an empty
-  build folder. Its figures come from this machine's build, whose release
-  1.0 part is run C19. A fresh clone of b4407f9 rebuilt the ECO part from
-  committed files on a copy of C19's results (run E3) and wrote databases
-  byte-identical to E2's and an identical GDS; sign-off was not run on it.
 - The ECO routes the whole chip again, because the router cannot route
   part of a routed database read from disk (doc/eco.rst, "Routing"), so
   every wire of release 1.0 may move and paths that the ECO does not
   touch shift by up to about 0.1 ns (worst setup +0.348 ns against
-  +0.441 ns in C19). A route of the changed nets alone, with the others
+  +0.441 ns in C20). A route of the changed nets alone, with the others
   held, is not built.
 - A mutant draw with seed 4 on the 1.1 configuration catches 23 of 30,
   below the bar; its survivors are in release 1.0's modules
@@ -199,18 +209,21 @@ and the bad case of the hand-off's Liberty arc check). For release 1.1 it
 applies the patches in `eco/`, runs the unit testbench of `regs` on the
 patched copy and on release 1.0's `regs` (which must fail), and runs
 `signoff run signoff/ingoda_chip_eco.toml --only
-lock,design,bench,coverage,mutants`. On commit 98494c1 it passed in 14
+lock,design,bench,coverage,mutants`. On commit bf21b70 it passed in 12
 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS (`make
 layout`: the lane, its views from the routed lane, the chip, and the
-chip's seal ring and fill), then release 1.1's ECO layout (`make
-eco-layout`), then runs `signoff run` on the lane, the released chip and
-the ECO chip, and every own check with its bad case on both chip layouts
-(`make eco-checks eco-checks-bad` for the ECO's). Without the ECO part,
-from an empty build folder, it ran in 176 minutes on a machine of its own (commit 15b6b76, runs L9 and C17) and
-in 218 minutes beside a second build (release commit 0c85620, runs L11 and
-C19), and passed everything in the second; that commit had no ECO. Each flow stage (`make
+chip's seal ring and fill). Then two lines of work run side by side: the
+sign-off of the lane and of the released chip, and every own check with
+its bad case on the released layout; and release 1.1's ECO layout
+(`make eco-layout`), its sign-off and the own checks with their bad cases
+on the ECO's layout (`make eco-checks eco-checks-bad`). Every step runs
+whatever the others gave, and the target fails at the end if any step
+did. From an empty build folder it ran in 3 h 42 min at commit bf21b70
+(runs L12, C20 and E4) and passed every step. Before release 1.1, without
+the ECO part, it took 176 minutes alone (commit 15b6b76, runs L9 and
+C17). Each flow stage (`make
 ingoda_lane-place`, `make ingoda_chip-route` and so on) keeps a stamp of
 its inputs' content and is cleaned and run again when that changes. Other
 targets: `make abstract` (the lane's LEF and Liberty, one corner a
@@ -242,11 +255,13 @@ included. The chip's Liberty models time `out_clk_fwd` by one
 combinational arc from `out_clk`, hold nominal delays (sign-off adds its 5%
 on-chip variation on top; doc/integration.rst, "Timing models"), and
 `make handoff` checks every view's arcs, with a bad case in `make ci`. The
-chip's LEF covers every used layer with obstruction. On
-C19 the target ran in a minute and wrote 87 files (367.5 MB).
-`doc/results.rst` is written by `make results-doc` from one build's
-sign-off and own-check outputs (`RESULTS_SIGNOFF` names a `--release`
-run's folder); it now holds runs L11 and C19.
+chip's LEF covers every used layer with obstruction. On E4 `make
+handoff` ran in 2 minutes and wrote 87 files (368.8 MB), and `make
+handoff-1.0` on C20 87 files (367.5 MB). `doc/results.rst` is written by
+`make results-doc` from one build's sign-off and own-check outputs
+(`RESULTS_SIGNOFF` names a `--release` run's folder); it holds runs L12
+and C20. `make eco-results-doc` writes `doc/results_1.1.rst`, which holds
+runs L12 and E4.
 
 ## Layout of the repository
 
