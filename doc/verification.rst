@@ -489,6 +489,11 @@ bench keeps its twelve runs, the most it may have, and the patch
 ``eco/tb.patch`` adds the new checks to two of them. The model takes a
 revision (``new(lanes, revision)``); with the default of 0 it is release
 1.0's model, and the release bench gives the same twelve results with it.
+One difference remains in that form: at revision 0 the model keeps all
+16 bits of ``IRQ_ENABLE`` and reads them back, where release 1.0's
+``regs`` keeps bits 7:0 and reads bits 15:8 as 0. No run of the release
+bench writes the upper bits, so no result shows it, but the revision-0
+model is no reference for those bits.
 
 .. list-table::
    :header-rows: 1
