@@ -182,6 +182,9 @@ Open (see `runs/` and the verification plan):
   lane count"); LANES stays at 4 because three lanes miss the throughput.
 - Three surviving chip mutants without a test (listed with their reasons
   in the verification plan).
+- The model's release 1.0 form (revision 0) keeps all 16 bits of
+  `IRQ_ENABLE`, where release 1.0's `regs` keeps 8; no bench run writes
+  the upper bits (verification plan, "Release 1.1").
 - The clock script reads a FIFO port's arrival as the latest clock at the
   pin, so its log reports a lag at the link-side ports that sign-off does
   not see (floorplan clock notes).
