@@ -256,8 +256,10 @@ Clocks
 The four source clocks are asynchronous to each other. Every crossing
 inside the chip passes a two-flop synchronizer, a Gray-coded FIFO pointer
 or the SPI handshake, so their phases may drift freely against each
-other.
-Each clock was timed at the period below and must not run faster.
+other. Each clock was timed at the period below. In ``func`` mode
+``core_clk``, ``in_clk`` and ``out_clk`` must run without pause once
+``rst_n`` has risen, and no cycle may be shorter than that period or
+longer than 1.5 times it (interface specification, "Chip ports").
 
 =================  ====  ===================================  =======================================
 Clock              Lead  Period                               Driven by

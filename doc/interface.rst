@@ -125,6 +125,13 @@ in the table.
 ``ingoda_core`` has exactly these ports with the same names and
 directions. ``ingoda_chip`` holds only the pads and one ``ingoda_core``.
 
+In ``func`` mode ``core_clk``, ``in_clk`` and ``out_clk`` must run without
+pause from their first edge after ``rst_n`` rises, and no cycle may be
+shorter than the timed period or longer than 1.5 times it. Each FIFO
+passes a pointer to the other side one cycle of its own clock before the
+macro access that it covers, so a longer cycle can deliver a stale word or
+overwrite an unread one.
+
 Modes
 -----
 
@@ -157,9 +164,10 @@ In test mode ``in_clk``, ``out_clk`` and ``spi_sclk`` are replaced by
 straight from ``rst_n``, and the soft resets of the control register have
 no effect. ``test_mode`` may change only while ``rst_n`` is low, with one
 exception: after a memory test, ``test_mode`` may fall with ``rst_n`` high
-so that the results can be read over SPI. ``scan_en`` changes between
-shift and capture with ``rst_n`` high and ``core_clk`` stopped, because
-neither test mode times an edge of it.
+so that the results can be read over SPI. SPI takes no frames while
+``test_mode`` is high. ``scan_en`` changes between shift and capture with
+``rst_n`` high and ``core_clk`` stopped, because neither test mode times
+an edge of it.
 
 Input link
 ----------
@@ -298,7 +306,8 @@ the status bit ``framing``.
 
 An attribute packet writes object n's colour, alpha, tag and group into
 every lane's attribute copy. A group packet writes the group's opacity and
-parent. The decoder expands an attribute's group into the path of its
+parent. A group packet for group 0 writes nothing but still starts a band.
+The decoder expands an attribute's group into the path of its
 enclosing groups, from the outermost down, using the parents known at that
 time, so group packets must precede the attribute packets that name them.
 A path deeper than four groups keeps the innermost four and sets the
@@ -422,7 +431,8 @@ after ``rst_n`` rises. ``core_clk`` must run during frames.
      - ``CONTROL``
      - RW
      - 0
-     - Bit 0 ``in_reset``, bit 1 ``core_reset``, bit 2 ``out_reset``
+     - Bit 0 ``in_reset``, bit 1 ``core_reset``, bit 2 ``out_reset``;
+       bits 15:3 read 0
    * - 0x02
      - ``PAGE_WIDTH``
      - RW
@@ -432,12 +442,12 @@ after ``rst_n`` rises. ``core_clk`` must run during frames.
      - ``STATUS``
      - RW1C
      - 0
-     - Sticky error bits, below
+     - Sticky error bits, below; bits 15:8 read 0
    * - 0x04
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - One enable per ``STATUS`` bit
+     - One enable per ``STATUS`` bit; bits 15:8 read 0
    * - 0x05
      - ``BIST_STATUS``
      - RO
@@ -500,9 +510,10 @@ The tables above are release 1.0. Release 1.1 adds a compare register, so
 that ``irq`` can tell firmware that a chosen scanline has been written into
 the output FIFO. Everything not named here, the SPI frame, ``ID`` and the
 other registers included, is unchanged, and firmware written for release
-1.0 sees no difference: ``ID`` still reads 0x1D00 + LANES, and the compare
-starts disarmed, so ``STATUS`` bit 8 stays 0 unless ``LINE_TARGET`` is
-written.
+1.0 sees no difference unless it writes 1 to ``IRQ_ENABLE`` bit 8, which a
+1.1 part keeps and a 1.0 part reads as 0. ``ID`` still reads
+0x1D00 + LANES, and the compare starts disarmed, so ``STATUS`` bit 8 stays
+0 unless ``LINE_TARGET`` is written.
 
 .. list-table:: Registers new or changed in release 1.1
    :header-rows: 1
@@ -603,7 +614,8 @@ Resets
      - Port held off meanwhile
      - Minimum length
    * - ``rst_n`` low
-     - everything, including the registers and the memory test results
+     - everything but the lanes' attribute copies, including the registers
+       and the memory test results
      - ``in_afull`` high, ``out_valid`` low, ``spi_miso`` low
      - 40 ns
    * - ``CONTROL.in_reset``
@@ -630,6 +642,15 @@ core are released within 4 ``core_clk`` cycles of the reset ending, and
 the link sides within 4 cycles of their own clock. ``rst_n`` must be low
 for at least 40 ns, which is four cycles of the slowest clock that it
 clears. Clocks need not run during ``rst_n``.
+
+No reset clears the lanes' attribute copies. ``rst_n`` and
+``CONTROL.core_reset`` clear the group and parent tables (every opacity 0,
+no parent), so the host sends a band's group and attribute packets again
+after either. Each side leaves ``rst_n`` on its own clock, so the input
+side can take packets before ``core_clk`` starts, and they wait in the
+span FIFO. Records carry no scanline mark, so after a soft reset that cuts a
+scanline the print engine finds the next scanline start only after
+``CONTROL.core_reset``, whose first record starts a scanline.
 
 Memory test
 -----------

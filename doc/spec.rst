@@ -165,8 +165,8 @@ written into every lane's copy at once, with the group expanded into its
 path from a 16-entry parent table kept in the decoder. The walk takes two
 parents a cycle, so the attribute word reaches the lanes' ports two cycles
 after its packet is taken. Group packets write the parent table and, a
-cycle later, the group table. A group packet for group 0 is ignored,
-because group 0 means no group.
+cycle later, the group table. A group packet for group 0 writes nothing,
+because group 0 means no group, but it still starts a band.
 
 Band barrier. The decoder counts the line ends that it sends. The line end
 travels through the edge engine and the run builder to the formatter,
@@ -278,11 +278,10 @@ loads the addressed register into a holding register and raises its
 acknowledge in the same cycle, and the slave loads that word into its
 shift register at the 16th rising edge, and only if it has seen the
 synchronized acknowledge. The handshake takes at most 3 ``core_clk``
-cycles and 2 ``spi_sclk`` edges of the 8 turnaround bits, even in
-``bist`` mode where both are ``core_clk``, but ``core_clk`` must run
-during frames. A complete write frame toggles a request at the 32nd
-rising edge, with the address and data in registers that only ``rst_n``
-clears, so ``spi_cs_n`` may rise right after the last edge. ``regs``
+cycles and 2 ``spi_sclk`` edges of the 8 turnaround bits, but
+``core_clk`` must run during frames. A complete write frame toggles a
+request at the 32nd rising edge, with the address and data in registers
+that only ``rst_n`` clears, so ``spi_cs_n`` may rise right after the last edge. ``regs``
 captures them at the synchronized toggle and writes in the next cycle.
 ``PAGE_WIDTH`` checks the whole 16-bit value, so a write of 0x4005 is
 ignored rather than taken as 5.
@@ -297,8 +296,10 @@ Each run of this case also needs one new span (two edges), and a span
 packet of three link words takes 30 ns, 3.5 core cycles. The output link
 carries a record every 30 ns. We read the target of one run every four
 cycles as sixteen ungrouped objects. A run of sixteen layers with k group
-closes takes (16 + 2k) / LANES cycles, and the grouped throughput run
-reports its own figure.
+closes takes (16 + 2k + w) / LANES cycles, where w is the wait of the
+layers that open several groups (Lane), so two nested groups give
+(16 + 4 + 1) / 4 = 5.25. The grouped throughput run reports its own
+figure.
 
 Edge latency. From the cycle in which the edge engine takes an edge to the
 cycle in which the record of the eight-layer run that opens at that edge
@@ -566,4 +567,4 @@ Revisions
 
 A 1.1 part reads 1 at ``REVISION`` and a 1.0 part 0, as at every unused
 address. Everything else that release 1.0's firmware can see is the same
-on both.
+on both, unless it writes 1 to ``IRQ_ENABLE`` bit 8.
