@@ -181,7 +181,6 @@ check-floorplan-bad:
 # synthesis on the lane's views, and signoff judges each level early.
 SIGNOFF_LANE := signoff/ingoda_lane.toml
 SIGNOFF_CHIP := signoff/ingoda_chip.toml
-SIGNOFF_ECO := signoff/ingoda_chip_eco.toml
 
 ci:
 	signoff run $(SIGNOFF_CHIP) --only lock,design,bench,coverage,mutants --out build/signoff_ci/ingoda_chip
@@ -196,6 +195,8 @@ ci:
 	$(MAKE) --no-print-directory handoff-lib-bad
 	$(MAKE) --no-print-directory eco-src regs-unit regs-unit-bad
 	signoff run $(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out build/signoff_ci/ingoda_chip_eco
+	$(MAKE) --no-print-directory eco-src ECO=1.2
+	signoff run $(SIGNOFF_ECO_1.2) --only lock,design,bench,coverage,mutants --out build/signoff_ci/ingoda_chip_1_2
 
 # Sign-off
 # Both levels from their sources to GDS, the lane's views from its routed
@@ -214,28 +215,30 @@ layout:
 	$(MAKE) --no-print-directory ingoda_chip-finish ABSTRACT_SOURCE=6_final
 	$(MAKE) --no-print-directory ingoda_chip-gds ABSTRACT_SOURCE=6_final
 
-# Release 1.1 is the ECO on the released chip (mk/eco.mk): its layout is
-# built after release 1.0's, signed off with its own configuration, and
-# the own checks run on both chip layouts.
-# Two lines of work run side by side once release 1.0's layout is built:
-# the sign-off of the lane, then of the released chip and the own checks
-# on its layout; and the ECO's layout, then its sign-off (which reads the
-# lane's, under build/signoff) and the own checks on the ECO's layout
-# (whose bad scan case reads the release's chain order file). Each step
-# runs whatever the others gave; a failed step writes its name into
+# Releases 1.1 and 1.2 are ECOs, each on the chip of the release before
+# it (mk/eco.mk): each layout is built after the one it starts from, signed
+# off with its own configuration, and the own checks run on every chip
+# layout. Two steps run at a time once release 1.0's layout is built: the
+# sign-off of the lane, then of the released chip and the own checks on its
+# layout, beside the ECOs' layouts, their sign-offs (which read the lane's,
+# under build/signoff) and the own checks on their layouts (whose bad scan
+# case reads the chain order file of the layout before). Each step runs
+# whatever the others gave; a failed step writes its name into
 # SIGNOFF_FAILED, and the target fails at the end if any did. The steps'
 # own makes run one job at a time.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 signoff_step = { $(2); } || { echo "$(1)" >> $(SIGNOFF_FAILED); echo "signoff: step $(1) failed"; }
+SIGNOFF_ECO_1.2 := signoff/ingoda_chip_1_2.toml
 
-.PHONY: signoff-steps signoff-lane signoff-chip signoff-eco-layout signoff-eco own-checks eco-own-checks
+.PHONY: signoff-steps signoff-lane signoff-chip signoff-eco-layout signoff-eco own-checks eco-own-checks \
+	signoff-eco-1.2-layout signoff-eco-1.2 eco-1.2-own-checks
 signoff: layout
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -j2 signoff-steps
 	@if test -s $(SIGNOFF_FAILED); then echo "signoff: failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
 
-signoff-steps: own-checks eco-own-checks
+signoff-steps: own-checks eco-own-checks eco-1.2-own-checks
 signoff-lane:
 	@$(call signoff_step,lane,signoff run $(SIGNOFF_LANE) -j $(NUM_CORES) --out build/signoff/ingoda_lane)
 signoff-chip: signoff-lane
@@ -248,3 +251,9 @@ signoff-eco: signoff-lane signoff-eco-layout
 	@$(call signoff_step,eco-chip,signoff run $(SIGNOFF_ECO) -j $(NUM_CORES) --out $(ECO_SIGNOFF)/ingoda_chip)
 eco-own-checks: signoff-eco own-checks
 	@$(call signoff_step,eco-checks,$(MAKE) --no-print-directory -j1 -k eco-checks eco-checks-bad)
+signoff-eco-1.2-layout: signoff-eco-layout
+	@$(call signoff_step,eco-1.2-layout,$(MAKE) --no-print-directory -j1 eco-layout ECO=1.2)
+signoff-eco-1.2: signoff-lane signoff-eco-1.2-layout
+	@$(call signoff_step,eco-1.2-chip,signoff run $(SIGNOFF_ECO_1.2) -j $(NUM_CORES) --out $(BUILD)/signoff_1.2/ingoda_chip)
+eco-1.2-own-checks: signoff-eco-1.2 eco-own-checks
+	@$(call signoff_step,eco-1.2-checks,$(MAKE) --no-print-directory -j1 -k eco-checks eco-checks-bad ECO=1.2)

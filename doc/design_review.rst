@@ -337,3 +337,52 @@ are the ECO's (``doc/eco.rst``) and the bench runs of the 1.1 bench.
        name.
      - ECO run: the block's centre and box in the placement report and
        the picture of the changed area (``runs/eco_area.png``)
+
+Release 1.2 review
+------------------
+
+The plan of the output soft reset mend was read against the output FIFO
+and formatter RTL, the reset sequence of ``clock_reset`` and the ECO
+scripts. The runs named here are release 1.2's ECO and the bench runs of
+the 1.2 bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - Resetting the formatter's merge state with the output FIFO's write
+       side would feed a reset synchronizer's output into the core's data
+       logic and change most of the formatter's registers in the ECO.
+     - serious
+     - The mend stays in ``out_fifo``: a merge rewrites the last entry
+       only once the write side has taken an entry since its reset, and
+       otherwise takes a new entry with the whole merged record.
+     - bench ``soft_resets`` (open record across ``out_reset``); the
+       patch's 30 changed registers and one new register in the
+       placement report
+   * - F2
+     - A merge that takes a new entry does not wait for room, and in the
+       first cycle after the reset ``full`` still holds its reset value.
+     - minor
+     - Before the first entry since the reset the FIFO is empty, so a
+       new entry always finds room, and both addresses are 0, so the
+       write address needs no change.
+     - bench ``soft_resets``; sign-off's equivalence of the layout with
+       the patched RTL
+   * - F3
+     - The new register's clock leaf chosen against the mean of the whole
+       ``u_out_fifo`` block mixes in the read side and the macros' pin
+       registers, and the first trial stopped on a sequential cell
+       without a ``CLK`` pin.
+     - serious
+     - The mean is taken over the 30 rewired write-side registers
+       (``ECO_CLOCK_PEERS = rewired``), and cells without ``CLK`` are
+       left out.
+     - ECO run: the leaf and arrival in the placement report; sign-off's
+       hold in every mode at the fast corner

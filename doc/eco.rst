@@ -1,40 +1,65 @@
-Release 1.1: line-target ECO
-============================
+Functional ECOs
+===============
 
-Release 1.1 adds the line-target interrupt (interface specification,
-"Release 1.1: line-target interrupt") to the chip as a functional ECO on
-release 1.0's routed database. The release's ``rtl/``, ``tb/``,
+Releases 1.1 and 1.2 are made as functional ECOs, each on the routed
+database of the release before it. Release 1.0's ``rtl/``, ``tb/``,
 ``constraints/`` and ``flow/`` stay as they are, so ``make`` still builds
-release 1.0 exactly. The change lives in ``eco/``:
+release 1.0 exactly. A release's change is a set of patches in ``eco/``,
+applied in order to a copy of those sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Starts from
+     - Module
+     - Patches
+     - Sign-off configuration
+   * - 1.1
+     - line-target interrupt (interface specification, "Release 1.1:
+       line-target interrupt")
+     - release 1.0's routed chip
+     - ``regs`` (``u_core/u_regs``)
+     - ``rtl.patch``, ``tb.patch``
+     - ``signoff/ingoda_chip_eco.toml``
+   * - 1.2
+     - an output soft reset loses only what the output FIFO held
+       (interface specification, "Resets")
+     - release 1.1's routed chip
+     - ``out_fifo`` (``u_core/u_out_fifo``)
+     - ``rtl.patch``, ``out_reset.patch``, ``tb.patch``,
+       ``out_reset_tb.patch``
+     - ``signoff/ingoda_chip_1_2.toml``
+
+The scripts are shared:
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``eco/rtl.patch``
-     - the change to ``regs``: ``LINE_TARGET``, its arming, ``REVISION``
-       and bit 8 of ``STATUS`` and ``IRQ_ENABLE``
-   * - ``eco/tb.patch``
-     - the chip bench's new checks, in the register run and a traffic run
    * - ``eco/patch.py``
-     - works out the gate-level patch from the two syntheses
+     - works out the gate-level patch of one module from two syntheses
    * - ``eco/place.tcl``
      - applies it to the routed database: cells, sweep, places, clock,
        scan and hold
    * - ``eco/route.tcl``
      - routes the patched chip with the release's router settings
    * - ``eco/frozen_except.py``
-     - writes the ``[frozen]`` table of ``signoff/ingoda_chip_eco.toml``
+     - writes the ``[frozen]`` table of a release's sign-off configuration
 
-``make eco-layout`` applies the patches to a copy of the sources under
-``build/eco/src``, synthesizes the patched RTL with the release's settings
-(``build/eco/synth``, the ECO's ``files.synth``), and then runs the layout
-steps in ``build/eco/layout``, which has the same result folder as a flow
-run. The finish is the release's: the flow's final report and stream-out,
-then the seal ring and density fill of ``flow/scripts/chip_gds.py``. Each
-step is stamped with the content of what it reads. The lane is not built
-again.
+``make eco-layout ECO=1.2`` (``ECO`` is 1.1 unless given) applies the
+release's patches to a copy of the sources under ``build/eco_1.2/src``
+(``build/eco/src`` for 1.1), synthesizes the patched RTL with release
+1.0's settings (``synth``, the ECO's ``files.synth``), and then runs the
+layout steps in ``layout``, which has the same result folder as a flow
+run. Release 1.2 first builds release 1.1's layout, which it starts from.
+The finish is release 1.0's: the flow's final report and stream-out, then
+the seal ring and density fill of ``flow/scripts/chip_gds.py``. Each step
+is stamped with the content of what it reads. The lane is not built
+again. The sections below describe the method with release 1.1's
+figures; release 1.2's are in its own section at the end.
 
 Patch
 -----
@@ -194,3 +219,81 @@ placement and the clock tree. The cells that the sweep removed and the new
 clock sinks are listed under ``except``, by name, as
 ``eco/frozen_except.py`` writes them from the placement step's report. Its
 own goals are no start cell moved and at most 688 cells added.
+
+Release 1.2
+-----------
+
+Release 1.2 mends the output soft reset. The reset clears the output
+FIFO's write side but leaves the formatter running, and the formatter may
+still hold a merge into the record that was open at the reset. In release
+1.1 every such merge rewrote entry 0 without taking it, so the next
+differing record took entry 0 and overwrote the merged one.
+``eco/out_reset.patch`` gives ``out_fifo`` one register, ``last_taken``,
+which is cleared by the write side's reset and set when an entry is
+taken. A merge rewrites the last entry only while ``last_taken`` is 1, and
+otherwise takes a new entry, which then holds the whole merged record.
+Until the first entry after the reset the FIFO is empty and both of its
+write addresses are 0, so the address logic needs no change and the
+merge always finds room. The formatter is not touched.
+
+``eco/patch.py`` compares ``out_fifo`` in release 1.1's synthesis and in
+the patched one. Release 1.1's ``out_fifo`` is release 1.0's unchanged,
+so the cells of release 1.1's routed database carry those names. Of the
+FIFO's write-side registers, 30 take a new next state and one is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Why
+   * - ``write_binary[9:0]``, ``full``, ``publish_gray[9:0]``
+     - 21
+     - the increment now follows ``last_taken``, and the fill count and
+       the published pointer follow the increment
+   * - ``last_addr[8:0]``
+     - 9
+     - loaded on the new entry condition
+   * - ``last_taken``
+     - 1
+     - new
+
+The increment, the fill compare and the Gray code all lie downstream of
+the changed entry condition, so the patch copies their cones whole: 157
+gates. The sweep then removes 148 gates of release 1.1's cones. The plan
+of added cells, against which sign-off holds the ECO at no more than twice
+as many (``cells_added`` at most 336):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - Gates of the copied cones
+     - 157
+   * - New register (``sg13g2_sdfrbpq_1``)
+     - 1
+   * - Buffer beside a far driver (release 1.1's ``write_accept`` gate,
+       which the patch shares)
+     - 1
+   * - Buffers that keep every net within the fanout limit of 8
+     - 7
+   * - Delay cells for hold, at most one on each new scan connection
+     - 2
+   * - Total
+     - 168
+
+``u_out_fifo`` also holds the read side on ``out_clk``, the macros and
+their pin registers, 1,935 instances between (1470.7, 499.0) and
+(2341.0, 2128.1) um, so its mean clock arrival says little about the
+write side. The new register's leaf is therefore chosen against the mean
+of the 30 rewired registers (``ECO_CLOCK_PEERS = rewired``, 2.923 ns at
+the slow corner). Ten leaves qualified, and ``last_taken`` went on one at
+2.919 ns. It is spliced into its scan chain after the nearest chip-level
+scan flop, the output FIFO's ``read_data[47]`` pin register, and takes its
+reset from the nearest net of ``rst_n``'s tree with room. One delay cell
+was added for hold, on the scan input of the flop that now follows it.
+Routing, the finish and sign-off are as for release 1.1, with
+``signoff/ingoda_chip_1_2.toml``, whose ``[frozen]`` table starts from
+release 1.1's routed database and lists the 148 removed cells and the new
+sink.

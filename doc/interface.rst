@@ -634,7 +634,12 @@ Resets
 
 A FIFO is cleared from both sides whenever either side is reset, and what
 it held is lost. A soft reset of the output side waits for the record in
-progress to end before it takes hold. The soft resets are held as long as
+progress to end before it takes hold. It loses only what the output FIFO
+held: the formatter keeps working, and every run that it writes after the
+output side is released reaches the output link, a run that continues the
+record open at the reset in a new record that holds the whole of it.
+Releases 1.0 and 1.1 can lose that open record and every run that merges
+into it after the reset. The soft resets are held as long as
 their bit is 1. Because two SPI frames are at least 3.2 us apart, every
 soft reset lasts longer than every handshake and synchronizer that it
 clears. The span FIFO's read side, the output FIFO's write side and the

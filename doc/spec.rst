@@ -564,7 +564,13 @@ Revisions
        specification, "Release 1.1: line-target interrupt")
      - a functional ECO on release 1.0's routed chip, with the sources
        frozen and the change in ``eco/`` (``doc/eco.rst``)
+   * - 1.2
+     - An output soft reset loses only what the output FIFO held: a
+       merge that continues the record open at the reset takes a new
+       entry (interface specification, "Resets")
+     - a functional ECO on release 1.1's routed chip (``doc/eco.rst``)
 
 A 1.1 part reads 1 at ``REVISION`` and a 1.0 part 0, as at every unused
 address. Everything else that release 1.0's firmware can see is the same
-on both, unless it writes 1 to ``IRQ_ENABLE`` bit 8.
+on both, unless it writes 1 to ``IRQ_ENABLE`` bit 8. A 1.2 part also
+reads 1 at ``REVISION``, so firmware cannot tell it from a 1.1 part.

@@ -532,3 +532,33 @@ with the sign-off seed and with seeds 2, 3 and 4 run as well. Seeds 2 and
 its survivors lie in release 1.0's modules (decoder, lanes, memory test). The new
 checks were also seen to fail on release 1.0's RTL: ``errors`` and
 ``band`` fail there and the other ten runs pass.
+
+Release 1.2
+-----------
+
+Release 1.2 mends the output soft reset (interface specification,
+"Resets"). The patch ``eco/out_reset_tb.patch`` adds one case to the end
+of the ``soft_resets`` run. It writes object 9 (tag 3, CMYK 0xC8643219),
+sends its spans from x = 8 to 1000 with no line end, so that the
+formatter holds them as one open record, and then asserts
+``CONTROL.out_reset`` for 2 us between two SPI frames. After the release
+it sends the spans from x = 1000 to 8000 and a line end. The model has no
+output soft reset, so this traffic bypasses it, and the case checks the
+records that come after the reset itself: exactly a record of object 9
+of length 7,992 (x = 8 to 8000, the open record written again whole) and
+the paper record of length 192.
+
+On release 1.1's RTL the case fails, and with it the run::
+
+    ERROR at 602606.9 ns, core cycle 70812: after out_reset: expected object 9
+    (tag 3 cmyk c8643219) from x 8 to x 8000, then paper of len 192, seen len
+    192 tag 0 cmyk 00000000
+
+On the mended RTL all twelve runs pass. The sign-off command's coverage
+there is 99.84% of lines and 99.80% of branches, and its mutants are
+caught 27 of 30 and 20 of 20, with the three survivors of release 1.1. The
+draw holds no mutant of the new ``last_taken`` register, so both of its
+stuck-at forms were run by hand. Stuck at 1 it is release 1.1's logic,
+which the new case fails as shown above. Stuck at 0, every merge takes a
+new entry, and ``workload`` and ``soft_resets`` both fail (11 and 10
+mismatches against the model).

@@ -1,4 +1,4 @@
-# Picture of the changed area: the register block with the ECO's cells highlighted
+# Picture of the changed area: the patched block with the ECO's cells highlighted
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -16,11 +16,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Area: the new cells of the register block within 300 um of their median
+# Area: the new cells of the patched block within 300 um of their median
 set xs {}
 set ys {}
 foreach inst $added {
-  if {[string match u_core/u_regs/* [$inst getName]]} {
+  if {[string match $::env(ECO_INSTANCE)/* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend xs $x
     lappend ys $y

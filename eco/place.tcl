@@ -394,10 +394,17 @@ proc slow_arrival {pin_name} {
 set early_patterns {u_core/u_regs/irq$* u_core/u_bist/bist_done$* u_core/u_bist/bist_fail$* u_core/u_span_fifo/in_afull$*}
 set window $::env(ECO_CLOCK_WINDOW)
 set cluster $::env(CTS_CLUSTER_SIZE)
+# The mean is taken over the whole block, or with ECO_CLOCK_PEERS = rewired
+# over the rewired registers alone, for a block such as the output FIFO that
+# also holds registers of another clock and the macros' pin registers.
+set peers $regs
+if {$::env(ECO_CLOCK_PEERS) eq "rewired"} {
+  set peers [lmap register [dict get $patch rewired] {$block findInst [dict get $register name]}]
+}
 set arrivals {}
 set leaf_nets [dict create]
-foreach inst $regs {
-  if {![[$inst getMaster] isSequential] || [lsearch -exact $added $inst] >= 0} {
+foreach inst $peers {
+  if {![[$inst getMaster] isSequential] || [lsearch -exact $added $inst] >= 0 || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
   set early 0
@@ -415,7 +422,8 @@ foreach inst $regs {
   }
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-note [format "register block clock: mean arrival %.3f ns at the slow corner over %d registers" $mean [llength $arrivals]]
+note [format "register block clock: mean arrival %.3f ns at the slow corner over %d registers (%s)" $mean \
+  [llength $arrivals] $::env(ECO_CLOCK_PEERS)]
 
 set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
 set candidates {}

@@ -1,13 +1,42 @@
-# Release 1.1: the line-target interrupt as a functional ECO on release
-# 1.0's routed chip. The release's rtl/, tb/, constraints/ and flow/ stay as
-# they are; the change is the patches in eco/, applied to a copy under
-# build/eco/src, and the layout is a scripted stage on the released routed
-# database (doc/eco.rst).
+# Releases 1.1 and 1.2 as functional ECOs, each on the routed chip of the
+# release before it. Release 1.0's rtl/, tb/, constraints/ and flow/ stay as
+# they are; a release's change is its patches in eco/, applied in order to
+# a copy of the sources, and its layout is a scripted stage on the routed
+# database that it starts from (doc/eco.rst). ECO picks the release.
+ECO ?= 1.1
 
+ifeq ($(ECO),1.1)
 ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_BASE_RESULTS = $(BUILD)/ingoda_chip/results/ihp-sg13g2/ingoda_chip/base
+ECO_BASE_SYNTH = $(ECO_BASE_RESULTS)/1_2_yosys.v
+ECO_BASE_TARGET :=
+ECO_MODULE := regs\$$ingoda_chip.u_core.u_regs
+ECO_INSTANCE := u_core/u_regs
+SIGNOFF_ECO := signoff/ingoda_chip_eco.toml
+ECO_DESIGN := designs/ingoda_chip_eco.json
+ECO_BASE_ORDER = $(BUILD)/handoff/scan/ingoda_chip.order
+ECO_BAD_SCAN_FLOPS := tests/cases/eco_scan_flops/release
+ECO_CLOCK_PEERS := block
+else ifeq ($(ECO),1.2)
+ECO_DIR := $(BUILD)/eco_1.2
+ECO_PATCHES := eco/rtl.patch eco/out_reset.patch eco/tb.patch eco/out_reset_tb.patch
+ECO_BASE_RESULTS = $(BUILD)/eco/layout/results/ihp-sg13g2/ingoda_chip/base
+ECO_BASE_SYNTH = $(BUILD)/eco/synth/results/ihp-sg13g2/ingoda_chip/base/1_2_yosys.v
+ECO_BASE_TARGET := eco-base
+ECO_MODULE := out_fifo\$$ingoda_chip.u_core.u_out_fifo
+ECO_INSTANCE := u_core/u_out_fifo
+SIGNOFF_ECO := signoff/ingoda_chip_1_2.toml
+ECO_DESIGN := designs/ingoda_chip_1_2.json
+ECO_BASE_ORDER = $(BUILD)/eco/checks/scan_order/ingoda_chip.order
+ECO_BAD_SCAN_FLOPS := tests/cases/eco_scan_flops/release_1_1
+ECO_CLOCK_PEERS := rewired
+else
+$(error ECO must be 1.1 or 1.2)
+endif
+
 ECO_STAGE ?= scripts/run_stage.sh
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_SYNTH_WORK := $(ECO_DIR)/synth
 ECO_SYNTH_RESULTS := $(ECO_SYNTH_WORK)/results/ihp-sg13g2/ingoda_chip/base
 ECO_SYNTH := $(ECO_SYNTH_RESULTS)/1_2_yosys.v
@@ -46,20 +75,25 @@ eco-synth: eco-src $(PLATFORM_STAMP)
 # finish and GDS steps.
 ECO_WORK := $(ECO_DIR)/layout
 ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/ingoda_chip/base
-RELEASE_RESULTS := $(call results,ingoda_chip)
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 include eco/settings.mk
 
-.PHONY: eco-place eco-route eco-layout
-eco-place: eco-synth
+.PHONY: eco-base eco-place eco-route eco-layout
+# Release 1.2 starts from release 1.1's routed chip, whose synthesis
+# netlist names the cells of that database.
+eco-base:
+	$(MAKE) --no-print-directory eco-layout ECO=1.1
+
+# The start database is copied in as 5_0_release, whichever release it is.
+eco-place: $(ECO_BASE_TARGET) eco-synth
 	$(ECO_STAGE) $(ECO_DIR)/stamps/place - $(ECO_SYNTH) \
-	  $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(RELEASE_RESULTS)/1_2_yosys.v \
+	  $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_SYNTH) \
 	  eco/patch.py eco/place.tcl eco/settings.mk flow/ingoda_chip/config.mk $(PLATFORM_STAMP) -- \
 	  bash -c 'rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) && \
-	    cp $(RELEASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_release.odb && \
-	    cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc && \
-	    python3 eco/patch.py --old $(RELEASE_RESULTS)/1_2_yosys.v --new $(ECO_SYNTH) \
-	      --module "regs\$$ingoda_chip.u_core.u_regs" --instance u_core/u_regs --liberty $(ECO_LIBERTY) \
+	    cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_release.odb && \
+	    cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc && \
+	    python3 eco/patch.py --old $(ECO_BASE_SYNTH) --new $(ECO_SYNTH) \
+	      --module "$(ECO_MODULE)" --instance $(ECO_INSTANCE) --liberty $(ECO_LIBERTY) \
 	      --out $(ECO_RESULTS)/eco_patch.json && \
 	    $(call orfs_eco,$(ECO_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/place.tcl RUN_LOG_NAME_STEM=5_1_eco_place \
 	      ECO_PATCH=$(ECO_RESULTS)/eco_patch.json $(ECO_SETTINGS)'
@@ -83,8 +117,8 @@ eco-layout: eco-route
 	      --threads $(GDS_THREADS) > $(ECO_GDS_WORK)/density.rpt || { cat $(ECO_GDS_WORK)/density.rpt; exit 1; }; } && \
 	    cp $(ECO_GDS_WORK)/ingoda_chip.gds $(ECO_RESULTS)/ingoda_chip.gds'
 
-# Sign-off of release 1.1 alone, into the folder that its hand-off reads
-ECO_SIGNOFF := $(BUILD)/signoff_1.1
+# Sign-off of the release alone, into the folder that its hand-off reads
+ECO_SIGNOFF := $(BUILD)/signoff_$(ECO)
 .PHONY: eco-signoff
 eco-signoff: eco-layout
 	signoff run $(SIGNOFF_ECO) -j $(NUM_CORES) --out $(ECO_SIGNOFF)/ingoda_chip
@@ -93,11 +127,12 @@ eco-signoff: eco-layout
 .PHONY: eco-picture
 eco-picture:
 	QT_QPA_PLATFORM=offscreen $(call orfs_eco,$(ECO_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/picture.tcl OR_ARGS=-gui \
-	  RUN_LOG_NAME_STEM=eco_picture ECO_RELEASE_ODB=$(RELEASE_RESULTS)/6_final.odb ECO_PICTURE=$(ECO_WORK)/eco_area.png
+	  RUN_LOG_NAME_STEM=eco_picture ECO_RELEASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_PICTURE=$(ECO_WORK)/eco_area.png \
+	  ECO_INSTANCE=$(ECO_INSTANCE)
 
-# Hand-off of release 1.1: the views of the ECO's layout and of its
-# sign-off, with the release's lane; release 1.0's stay in build/handoff
-ECO_HANDOFF := $(BUILD)/handoff_1.1
+# Hand-off of the release: the views of the ECO's layout and of its
+# sign-off, with release 1.0's lane; release 1.0's stay in build/handoff
+ECO_HANDOFF := $(BUILD)/handoff_$(ECO)
 .PHONY: eco-handoff
 eco-handoff:
 	test -f $(ECO_SIGNOFF)/ingoda_chip/report.json || { echo "eco-handoff: run make eco-signoff first"; exit 1; }

@@ -8,7 +8,7 @@
 # every check stays the release's lane.
 ECO_CHECK_RESULTS ?= $(ECO_RESULTS)
 ECO_CHECK_SYNTH ?= $(ECO_SYNTH)
-ECO_CHECK_DESIGN ?= designs/ingoda_chip_eco.json
+ECO_CHECK_DESIGN ?= $(ECO_DESIGN)
 ECO_CHECK_PATCH ?= $(ECO_CHECK_RESULTS)/eco_patch.json
 ECO_CHECK_DIR ?= $(ECO_DIR)/checks
 ECO_CHECK_INPUTS = $(addprefix $(ECO_CHECK_RESULTS)/,6_final.odb 6_final.v 6_final.sdc 6_final.spef ingoda_chip.gds) \
@@ -65,13 +65,12 @@ eco-checks-bad: eco-check-inputs
 
 # Registers added by the ECO
 # Each must be a scan flop in exactly one chain of the order file written
-# from the ECO's netlist. The release's order file and netlist hold none of
-# them, so they make the bad case.
-ECO_BAD_SCAN_FLOPS := tests/cases/eco_scan_flops/release
-ECO_RELEASE_ORDER ?= $(BUILD)/handoff/scan/ingoda_chip.order
-# The release's path is written out, because results names the ECO's
-# layout inside the checks.
-ECO_RELEASE_NETLIST ?= $(BUILD)/ingoda_chip/results/ihp-sg13g2/ingoda_chip/base/6_final.v
+# from the ECO's netlist. The order file and netlist of the layout that the
+# ECO starts from hold none of them, so they make the bad case. Their paths
+# are written out, because results names the ECO's layout inside the
+# checks.
+ECO_RELEASE_ORDER ?= $(ECO_BASE_ORDER)
+ECO_RELEASE_NETLIST ?= $(ECO_BASE_RESULTS)/6_final.v
 
 eco-scan-flops: scan-order
 	python3 scripts/eco_scan_flops.py $(ECO_CHECK_PATCH) $(SCAN_ORDER) $(call scan_results,ingoda_chip)/$(CHECK_STAGE).v \

@@ -60,12 +60,17 @@ handoff_session = echo "handoff: $(1) $(2) $(3)$(if $(4), model)"; \
 	openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_timing.tcl \
 	  > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log; exit 1; }
 
-.PHONY: handoff handoff-1.0 handoff-set handoff-inputs handoff-views handoff-copies handoff-lef
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-set handoff-inputs handoff-views handoff-copies handoff-lef
 
 # Checks on the finished set, then the manifest
-# make handoff writes release 1.1's views (eco-handoff, mk/eco.mk) and
-# make handoff-1.0 release 1.0's; handoff-set is the set of either
-handoff: eco-handoff
+# make handoff writes release 1.2's views (eco-handoff, mk/eco.mk), make
+# handoff-1.1 and handoff-1.0 those of the earlier releases; handoff-set is
+# the set of any
+handoff:
+	$(MAKE) --no-print-directory eco-handoff ECO=1.2
+
+handoff-1.1:
+	$(MAKE) --no-print-directory eco-handoff ECO=1.1
 
 handoff-1.0: handoff-set
 
