@@ -386,3 +386,17 @@ the 1.2 bench.
        left out.
      - ECO run: the leaf and arrival in the placement report; sign-off's
        hold in every mode at the fast corner
+   * - F4
+     - The shared placement step puts each new gate once, at the mean of
+       its neighbours already placed, so a chain of twenty new gates
+       gathers at its first placed end. With a far-input buffer on the
+       block's own ``write_accept`` gate, the first routed release 1.2
+       missed setup by 0.615 ns from the formatter's ``record_same`` to
+       ``full``.
+     - serious
+     - Release 1.2's placement step (``eco/place_relax.tcl``) takes out
+       far-input buffers on the block's own gates and spreads the new
+       gates over ten passes of all their neighbours before legalizing
+       and checking hold again.
+     - ECO runs E6 (the miss) and E7; sign-off's setup in every mode at
+       the slow corner

@@ -262,7 +262,7 @@ The increment, the fill compare and the Gray code all lie downstream of
 the changed entry condition, so the patch copies their cones whole: 157
 gates. The sweep then removes 148 gates of release 1.1's cones. The plan
 of added cells, against which sign-off holds the ECO at no more than twice
-as many (``cells_added`` at most 336):
+as many (``cells_added`` at most 334):
 
 .. list-table::
    :header-rows: 1
@@ -273,15 +273,12 @@ as many (``cells_added`` at most 336):
      - 157
    * - New register (``sg13g2_sdfrbpq_1``)
      - 1
-   * - Buffer beside a far driver (release 1.1's ``write_accept`` gate,
-       which the patch shares)
-     - 1
    * - Buffers that keep every net within the fanout limit of 8
      - 7
    * - Delay cells for hold, at most one on each new scan connection
      - 2
    * - Total
-     - 168
+     - 167
 
 ``u_out_fifo`` also holds the read side on ``out_clk``, the macros and
 their pin registers, 1,935 instances between (1470.7, 499.0) and
@@ -293,6 +290,24 @@ the slow corner). Ten leaves qualified, and ``last_taken`` went on one at
 scan flop, the output FIFO's ``read_data[47]`` pin register, and takes its
 reset from the nearest net of ``rst_n``'s tree with room. One delay cell
 was added for hold, on the scan input of the flop that now follows it.
+
+The shared step puts each new gate once, at the mean of its neighbours
+that are already placed, which suits short cones such as release 1.1's.
+Here the cones chain some twenty new gates from the release's
+``write_accept`` gate, beside the formatter, to the write-side registers
+about 400 um away. In the first routed build (run E6) the chain had
+gathered at the ``write_accept`` end, and a far-input buffer on that gate,
+which lay more than 200 um from the block's centre, added a stage and a
+second long wire. The path from the formatter's ``record_same`` register
+to ``full`` missed setup by 0.615 ns at sign-off. Release 1.2's placement
+step, ``eco/place_relax.tcl``, therefore runs the shared step and then
+takes out far-input buffers whose driver belongs to the patched block
+(those guard other blocks' nets), moves every new gate and fanout buffer
+to the mean of all its neighbours, new ones included, in ten passes,
+legalizes, and checks hold again on the same pins. At the placement
+estimate the path's slack rose from 0.170 to 1.369 ns, and one more delay
+cell went in for hold.
+
 Routing, the finish and sign-off are as for release 1.1, with
 ``signoff/ingoda_chip_1_2.toml``, whose ``[frozen]`` table starts from
 release 1.1's routed database and lists the 148 removed cells and the new

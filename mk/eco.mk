@@ -18,6 +18,8 @@ ECO_DESIGN := designs/ingoda_chip_eco.json
 ECO_BASE_ORDER = $(BUILD)/handoff/scan/ingoda_chip.order
 ECO_BAD_SCAN_FLOPS := tests/cases/eco_scan_flops/release
 ECO_CLOCK_PEERS := block
+ECO_PLACE_SCRIPT := eco/place.tcl
+ECO_PLACE_EXTRA :=
 else ifeq ($(ECO),1.2)
 ECO_DIR := $(BUILD)/eco_1.2
 ECO_PATCHES := eco/rtl.patch eco/out_reset.patch eco/tb.patch eco/out_reset_tb.patch
@@ -31,6 +33,8 @@ ECO_DESIGN := designs/ingoda_chip_1_2.json
 ECO_BASE_ORDER = $(BUILD)/eco/checks/scan_order/ingoda_chip.order
 ECO_BAD_SCAN_FLOPS := tests/cases/eco_scan_flops/release_1_1
 ECO_CLOCK_PEERS := rewired
+ECO_PLACE_SCRIPT := eco/place_relax.tcl
+ECO_PLACE_EXTRA := eco/place_relax.tcl
 else
 $(error ECO must be 1.1 or 1.2)
 endif
@@ -88,14 +92,14 @@ eco-base:
 eco-place: $(ECO_BASE_TARGET) eco-synth
 	$(ECO_STAGE) $(ECO_DIR)/stamps/place - $(ECO_SYNTH) \
 	  $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_SYNTH) \
-	  eco/patch.py eco/place.tcl eco/settings.mk flow/ingoda_chip/config.mk $(PLATFORM_STAMP) -- \
+	  eco/patch.py eco/place.tcl $(ECO_PLACE_EXTRA) eco/settings.mk flow/ingoda_chip/config.mk $(PLATFORM_STAMP) -- \
 	  bash -c 'rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) && \
 	    cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_release.odb && \
 	    cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc && \
 	    python3 eco/patch.py --old $(ECO_BASE_SYNTH) --new $(ECO_SYNTH) \
 	      --module "$(ECO_MODULE)" --instance $(ECO_INSTANCE) --liberty $(ECO_LIBERTY) \
 	      --out $(ECO_RESULTS)/eco_patch.json && \
-	    $(call orfs_eco,$(ECO_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/place.tcl RUN_LOG_NAME_STEM=5_1_eco_place \
+	    $(call orfs_eco,$(ECO_WORK)) run RUN_SCRIPT=$(CURDIR)/$(ECO_PLACE_SCRIPT) RUN_LOG_NAME_STEM=5_1_eco_place \
 	      ECO_PATCH=$(ECO_RESULTS)/eco_patch.json $(ECO_SETTINGS)'
 
 eco-route: eco-place
