@@ -312,3 +312,10 @@ Routing, the finish and sign-off are as for release 1.1, with
 ``signoff/ingoda_chip_1_2.toml``, whose ``[frozen]`` table starts from
 release 1.1's routed database and lists the 148 removed cells and the new
 sink.
+
+In run E7 the patch added 167 cells (157 gates, the register, 7 fanout
+buffers and 2 delay cells), removed 148 and moved none, and the router
+added 50 antenna diodes. Sign-off passed, with the
+path from ``record_same`` to ``full`` at +1.172 ns and the worst setup at
++0.223 ns on a formatter path that the ECO only routes again
+(``runs/release_1_2.rst``).

@@ -218,6 +218,12 @@ release 1.0's (sign-off's frozen check), so the tables on this page hold
 for both. Firmware tells the two apart by ``REVISION`` (0x08), which reads
 1 on a 1.1 part and 0 on a 1.0 part.
 
+Release 1.2 (run E7, the ECO on release 1.1's layout) draws 145.01 mW
+over the same window, and its static IR drop is 0.92% on VDD and
+0.93% on VSS. Its pads, bond positions and outline are release
+1.1's as well. ``REVISION`` still reads 1, so firmware cannot tell a 1.2
+part from a 1.1 part.
+
 Pads and board loads
 --------------------
 

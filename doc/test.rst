@@ -201,8 +201,12 @@ nearest chip-level flop (doc/eco.rst). On the ECO's layout (runs E2 and
 E4) chain 5 has 1,094 flops and chain 6 1,110; the other chains are as
 above. A load of a 1.1 part therefore takes 1,110 cycles, and its chain
 order file is ``build/handoff_1.1/scan/ingoda_chip.order`` (``make
-eco-handoff``). ``make eco-checks`` runs the scan balance and shift
-simulation on that layout, with the new flops in the chains.
+handoff-1.1``). Release 1.2 adds one scan flop, ``last_taken`` in the
+output FIFO, to chain 3, which then has 1,093 flops (run E7). A load
+still takes 1,110 cycles, and the chain order file of a 1.2 part is
+``build/handoff_1.2/scan/ingoda_chip.order`` (``make handoff``). ``make
+eco-checks`` (``ECO=1.2`` for release 1.2) runs the scan balance and shift
+simulation on an ECO's layout, with the new flops in the chains.
 
 ``make scan-shift`` simulates the shift on the final netlists with these
 lengths. On C19 it passes four patterns through all eight chains with no

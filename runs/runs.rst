@@ -456,6 +456,71 @@ standard-cell area without fill.
      - 486,898
      - 72.2%
      - `release 1.1 <release_1_1.rst>`_ (release 1.1 from a fresh clone; figures equal to E2's)
+   * - L13
+     - 1c09f50
+     - lane
+     - routed
+     - +0.098
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0; DRC passes
+     - 11,123
+     - 180,879
+     - 76.5%
+     - `release 1.2 <release_1_2.rst>`_ (equal to L12; new machine)
+   * - C21
+     - 1c09f50
+     - chip
+     - routed
+     - +0.497
+     - 0
+     - +0.136 / +0.054
+     - 0
+     - 0 (router); DRC passes
+     - 28,683
+     - 483,178
+     - 72.1%
+     - `release 1.2 <release_1_2.rst>`_ (equal to C20; new machine)
+   * - E5
+     - 5b2f37f
+     - chip, ECO
+     - routed
+     - as E4
+     - 0
+     - as E4
+     - 0
+     - 0 (router); not signed off again
+     - 29,022
+     - 486,898
+     - 72.2%
+     - `release 1.2 <release_1_2.rst>`_ (release 1.1, byte-identical to E4)
+   * - E6
+     - 5b2f37f
+     - chip, ECO
+     - routed
+     - -0.615
+     - -0.615
+     - passed, figure not kept
+     - 0
+     - 0 (router); DRC not run
+     - not kept
+     - not kept
+     - not kept
+     - `release 1.2 <release_1_2.rst>`_ (first build of release 1.2; setup miss on ``full``)
+   * - E7
+     - 1b86e65
+     - chip, ECO
+     - routed
+     - +0.223
+     - 0
+     - +0.083 / +0.051
+     - 0
+     - 0 (router); DRC passes
+     - 29,091
+     - 487,455
+     - 72.2%
+     - `release 1.2 <release_1_2.rst>`_ (release 1.2)
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

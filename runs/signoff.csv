@@ -19,6 +19,26 @@ ingoda_chip,setup_slack_ns,0.440746
 ingoda_chip,synth_cells,22733
 ingoda_chip,timed_endpoints,36781
 ingoda_chip,wire_length_um,1.97762e+06
+ingoda_chip_1_2,bench_bist_cycles,5130
+ingoda_chip_1_2,bench_cycles_per_run,4
+ingoda_chip_1_2,bench_edge_latency,21
+ingoda_chip_1_2,bench_func_cycles_per_run,4.002
+ingoda_chip_1_2,bench_grouped_cycles_per_run,7.593
+ingoda_chip_1_2,bench_power_end_ns,54854.5
+ingoda_chip_1_2,bench_power_start_ns,174.5
+ingoda_chip_1_2,cell_area_um2,487455
+ingoda_chip_1_2,core_area_um2,3.92468e+06
+ingoda_chip_1_2,die_area_um2,7.31594e+06
+ingoda_chip_1_2,excepted_endpoints,15468
+ingoda_chip_1_2,exceptions,24
+ingoda_chip_1_2,hold_slack_ns,0.051226
+ingoda_chip_1_2,max_delays_ns,58.51
+ingoda_chip_1_2,period_ns,8.51
+ingoda_chip_1_2,power_mw,145.014
+ingoda_chip_1_2,setup_slack_ns,0.223408
+ingoda_chip_1_2,synth_cells,22907
+ingoda_chip_1_2,timed_endpoints,36971
+ingoda_chip_1_2,wire_length_um,2.03714e+06
 ingoda_chip_eco,bench_bist_cycles,5130
 ingoda_chip_eco,bench_cycles_per_run,4
 ingoda_chip_eco,bench_edge_latency,21

@@ -13,18 +13,75 @@ SPI control, scan and memory BIST.
 
 ![Release 1.1's cells in the register block, highlighted (run E4)](runs/eco_area.png)
 
+![Release 1.2's cells in the output FIFO's write side, highlighted (run E7)](runs/eco_area_1_2.png)
+
 ## Releases
 
 | Release | Commit | Change | Runs | State |
 |---|---|---|---|---|
 | 1.0 | 0c85620 | First release: both levels from `rtl/` to GDS with `make layout` | L11 (lane), C19 (chip); rebuilt equal as L12 and C20 | signed off |
-| 1.1 | bf21b70 | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst); the design's inputs are those of 679c3ee | E4 (chip), with L12's lane | signed off |
+| 1.1 | bf21b70 | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst); the design's inputs are those of 679c3ee | E4 (chip), with L12's lane; rebuilt equal as E5 | signed off |
+| 1.2 | 1b86e65 | An output soft reset loses only what the output FIFO held (`out_fifo`), made as a functional ECO on release 1.1's routed chip (doc/eco.rst, "Release 1.2") | E7 (chip), with L13's lane | signed off |
 
-Both releases are **signed off**: SIGNOFF PASS in the plain runs and with
-the release bars. The figures below are those of one run: a fresh clone
-of commit bf21b70 with an empty build folder, on a newly set-up machine,
-ran `make signoff` to the end in 3 h 42 min (runs L12, C20 and E4,
-`runs/release_1_1.rst`). Against 679c3ee, the commit that brought
+Release 1.2 is **signed off** (SIGNOFF PASS in the plain run, run E7,
+`runs/release_1_2.rst`). It mends the output soft reset, which in
+releases 1.0 and 1.1 could lose the record open at the reset and every
+run that merged into it afterwards (interface specification, "Resets").
+The RTL change is `eco/out_reset.patch` to `out_fifo`, its bench case is
+`eco/out_reset_tb.patch` in the `soft_resets` run, and the layout is a
+scripted ECO on release 1.1's routed database (`make eco-layout ECO=1.2`,
+doc/eco.rst, "Release 1.2"). Its figures come from one build on a newly
+set-up machine, from an empty build folder: release 1.0 (L13, C21, built
+at 1c09f50) and release 1.1 (E5) rebuilt byte-identical to L12, C20 and
+E4, and release 1.2's layout E7 was built on E5 at commit 1b86e65. The
+sign-off and own-check commands were those of `make signoff`'s steps,
+started one at a time.
+
+- The patch added 157 gates, the `last_taken` scan register, 7 fanout
+  buffers and 2 hold delay cells (167 cells, at most 334 by the plan),
+  swept 148 gates of release 1.1's write-pointer logic and moved no start
+  cell. The chip was routed again (0 violations, 0 antenna violations)
+  and finished as in release 1.0. The first build, E6, missed setup by
+  0.615 ns on the path from the formatter's `record_same` to the FIFO's
+  `full`, because the new gates had gathered at one end of that path;
+  release 1.2's placement step now spreads them along it (+1.172 ns).
+- The plain run of E7 gave SIGNOFF PASS, 31 checks
+  (`runs/signoff_ingoda_chip_1_2_e7.txt`): frozen (ports, pins, pin
+  order, outline, placement and clock tree against E5, with the 148
+  removed cells and the new sink listed), goals, equivalence with the
+  patched synthesis, the RTL comparison, bench (the new case included),
+  gate-level simulation, coverage, mutants, timing in all three modes at
+  every corner (setup +0.223 ns, hold +0.051 ns), DRC with the kit's
+  extra rules (863 rules, 0 violations), LVS, antenna, IR drop (0.93%)
+  and power (145.01 mW). It wrote release 1.2's figures into
+  `runs/signoff.csv` (`--record`).
+- `signoff run signoff/ingoda_chip_1_2.toml --release` gave SIGNOFF
+  PASS, 32 checks, record included
+  (`runs/signoff_ingoda_chip_1_2_release.txt`); its DRC ran 591 rules,
+  since sign-off leaves out the kit's extra rules at the release bars
+  above 10,000 cells. A first release-bar run, started before the plain
+  run had written the record, failed only its record check
+  (`runs/signoff_ingoda_chip_1_2_release_first.txt`). The lane's
+  release-bar run in the same build (L13) gave SIGNOFF PASS, 29 checks.
+- Every own check passed on E7 and every bad case failed as expected
+  (`make eco-checks eco-checks-bad ECO=1.2`): scan balance, the new
+  register in chain 3 (1,093 flops), the scan shift simulation, four-state,
+  top layer, flat timing (setup +0.113 ns, hold +0.031 ns), lane in chip,
+  density and supply current.
+- `make handoff` wrote every 1.2 view from E7 and its sign-off into
+  `build/handoff_1.2/` (87 files, 369.8 MB). `doc/results_1.2.rst` is
+  written from E7's and L13's release-bar runs (`make eco-results-doc
+  ECO=1.2`).
+- In the same build C21 and L13 gave SIGNOFF PASS again (31 and 29
+  checks, `runs/signoff_ingoda_chip_c21.txt`,
+  `runs/signoff_ingoda_lane_l13.txt`) with C20's and L12's figures. E5
+  was not signed off again; it equals E4 byte for byte.
+
+Releases 1.0 and 1.1 are **signed off**: SIGNOFF PASS in the plain runs
+and with the release bars. Their figures below are those of one run: a
+fresh clone of commit bf21b70 with an empty build folder, on a newly
+set-up machine, ran `make signoff` to the end in 3 h 42 min (runs L12,
+C20 and E4, `runs/release_1_1.rst`). Against 679c3ee, the commit that brought
 release 1.1 in, bf21b70 adds the ECO's recorded figures, documents and
 records, and runs the Makefile's `signoff` steps in two lines side by
 side; the design's, flow's and sign-off configurations' inputs are
@@ -96,7 +153,8 @@ database (`make eco-layout`, doc/eco.rst, `runs/eco_1.rst`):
 Figures of release 1.0 from runs L12 and C20 (commit bf21b70), which
 equal L11 and C19 of the release commit 0c85620, unless the row names
 another run. Release 1.1's are in `runs/release_1_1.rst` and
-`doc/results_1.1.rst` (run E4).
+`doc/results_1.1.rst` (run E4), and release 1.2's in
+`runs/release_1_2.rst` and `doc/results_1.2.rst` (run E7).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -163,14 +221,41 @@ Closed:
   and failing on its bad case; `signoff run --release` passed on the
   ECO's configuration; `make handoff` built every 1.1 view (runs L12, C20
   and E4).
+- Release 1.2 as a functional ECO on release 1.1's chip: the mend of the
+  output soft reset in `eco/out_reset.patch`, its bench case in
+  `eco/out_reset_tb.patch` (fails on release 1.1's RTL), the ECO flow
+  for either release (`ECO=1.1` or `ECO=1.2`), release 1.2's placement
+  step, its own sign-off configuration with its `[frozen]` table and
+  goals, the own checks on its layout, the review rows F1 to F4 and the
+  run record `runs/release_1_2.rst` (runs E6 and E7).
+- The interface specification and the integration notes state the
+  clocks' cycle limits in `func` mode, what the resets leave, the unused
+  register bits, group packets for group 0 and SPI in test mode, and the
+  specification's grouped budget counts the wait of layers that open
+  several groups.
 
 Open (see `runs/` and the verification plan):
-- The ECO routes the whole chip again, because the router cannot route
+- Release 1.2's steps of `make signoff` have not run as one target: its
+  runs were made with the same commands one step at a time
+  (`runs/release_1_2.rst`). Release 1.1's layout rebuilt byte-identical
+  to E4 (E5) but was not signed off again in that build, and the own
+  checks ran on release 1.2's layout only.
+- `REVISION` reads 1 on a 1.2 part as on a 1.1 part, so firmware cannot
+  tell them apart (doc/spec.rst, "Revisions").
+- Release 1.2's patch copies the whole write-pointer, fill and Gray
+  logic below the changed entry condition (157 gates for a change that
+  adds some ten gates to the synthesized block), because `eco/patch.py`
+  compares registers and shares a net only where its function is
+  unchanged.
+- The chip bench's model has no output soft reset, so the bench checks
+  the records around an output reset by hand in the cases that need it.
+- Each ECO routes the whole chip again, because the router cannot route
   part of a routed database read from disk (doc/eco.rst, "Routing"), so
-  every wire of release 1.0 may move and paths that the ECO does not
-  touch shift by up to about 0.1 ns (worst setup +0.348 ns against
-  +0.441 ns in C20). A route of the changed nets alone, with the others
-  held, is not built.
+  every wire may move and paths that the ECO does not touch shift (worst
+  setup +0.441 ns in C20, +0.348 ns in E4 and +0.223 ns in E7, where the
+  formatter's `head` to `length_ok` path beside the new cells fell from
+  +0.497 ns). A route of the changed nets alone, with the others held,
+  is not built.
 - A mutant draw with seed 4 on the 1.1 configuration catches 23 of 30,
   below the bar; its survivors are in release 1.0's modules
   (verification plan, "Release 1.1"). The sign-off's own draw passes.
@@ -212,19 +297,24 @@ and the bad case of the hand-off's Liberty arc check). For release 1.1 it
 applies the patches in `eco/`, runs the unit testbench of `regs` on the
 patched copy and on release 1.0's `regs` (which must fail), and runs
 `signoff run signoff/ingoda_chip_eco.toml --only
-lock,design,bench,coverage,mutants`. On commit bf21b70 it passed in 12
+lock,design,bench,coverage,mutants`, and the same for release 1.2 with
+`signoff/ingoda_chip_1_2.toml`. On commit 1b86e65 it passed in 16
 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS (`make
 layout`: the lane, its views from the routed lane, the chip, and the
-chip's seal ring and fill). Then two lines of work run side by side: the
-sign-off of the lane and of the released chip, and every own check with
-its bad case on the released layout; and release 1.1's ECO layout
-(`make eco-layout`), its sign-off and the own checks with their bad cases
-on the ECO's layout (`make eco-checks eco-checks-bad`). Every step runs
-whatever the others gave, and the target fails at the end if any step
-did. From an empty build folder it ran in 3 h 42 min at commit bf21b70
-(runs L12, C20 and E4) and passed every step. Before release 1.1, without
+chip's seal ring and fill). Then two steps run at a time: the sign-off
+of the lane and of the released chip, and every own check with its bad
+case on the released layout; release 1.1's ECO layout (`make
+eco-layout`), its sign-off and the own checks with their bad cases on its
+layout (`make eco-checks eco-checks-bad`); and the same for release 1.2
+(`ECO=1.2`) once release 1.1's layout is built. Every step runs whatever
+the others gave, and the target fails at the end if any step did. From
+an empty build folder it ran in 3 h 42 min at commit bf21b70 (runs L12,
+C20 and E4, before release 1.2) and passed every step. Release 1.2's
+runs were made with the same commands one step at a time
+(`runs/release_1_2.rst`); the target has not yet run to its end with
+release 1.2's steps in it. Before release 1.1, without
 the ECO part, it took 176 minutes alone (commit 15b6b76, runs L9 and
 C17). Each flow stage (`make
 ingoda_lane-place`, `make ingoda_chip-route` and so on) keeps a stamp of
@@ -237,11 +327,12 @@ folder.
 
 ## Hand-off views
 
-`make handoff` writes release 1.1's views, from the ECO's layout and its
-sign-off output (`build/signoff_1.1`), into `build/handoff_1.1/`, and
-`make handoff-1.0` release 1.0's into `build/handoff/`, each with a
+`make handoff` writes release 1.2's views, from its ECO layout and its
+sign-off output (`build/signoff_1.2`), into `build/handoff_1.2/`, `make
+handoff-1.1` release 1.1's into `build/handoff_1.1/`, and `make
+handoff-1.0` release 1.0's into `build/handoff/`, each with a
 `MANIFEST.txt` of sizes and SHA-256 sums. The lane's views are release
-1.0's in both:
+1.0's in all three:
 
 | View | `ingoda_chip` | `ingoda_lane` |
 |---|---|---|
@@ -258,13 +349,14 @@ included. The chip's Liberty models time `out_clk_fwd` by one
 combinational arc from `out_clk`, hold nominal delays (sign-off adds its 5%
 on-chip variation on top; doc/integration.rst, "Timing models"), and
 `make handoff` checks every view's arcs, with a bad case in `make ci`. The
-chip's LEF covers every used layer with obstruction. On E4 `make
-handoff` ran in 2 minutes and wrote 87 files (368.8 MB), and `make
-handoff-1.0` on C20 87 files (367.5 MB). `doc/results.rst` is written by
-`make results-doc` from one build's sign-off and own-check outputs
-(`RESULTS_SIGNOFF` names a `--release` run's folder); it holds runs L12
-and C20. `make eco-results-doc` writes `doc/results_1.1.rst`, which holds
-runs L12 and E4.
+chip's LEF covers every used layer with obstruction. On E7 `make
+handoff` ran in 3 minutes and wrote 87 files (369.8 MB); on E4 the 1.1
+views were 87 files (368.8 MB), and on C20 `make handoff-1.0` wrote 87
+files (367.5 MB). `doc/results.rst` is written by `make results-doc` from
+one build's sign-off and own-check outputs (`RESULTS_SIGNOFF` names a
+`--release` run's folder); it holds runs L12 and C20. `make
+eco-results-doc` writes `doc/results_1.1.rst` (runs L12 and E4), and with
+`ECO=1.2` `doc/results_1.2.rst` (runs L13 and E7).
 
 ## Layout of the repository
 
