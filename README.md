@@ -198,7 +198,8 @@ Closed:
 - Repeatable builds: at their pinned thread counts both levels build byte
   for byte the same (`runs/route_repeat.rst`; L9 equals L8, and C17, C18
   and C19 are equal, `runs/chip_route_8.rst`), and C20 and L12, built on
-  a new machine, equal them (`runs/release_1_1.rst`).
+  a new machine, equal them (`runs/release_1_1.rst`), as do C21, L13 and
+  release 1.1's E5 on another (`runs/release_1_2.rst`).
 - The flow times both corners in one session; that reads every slack as
   sign-off does except the forwarded clock's, which the flow therefore
   leaves out (`runs/flow_corners.rst`).
