@@ -21,12 +21,20 @@ PLATFORM_STAMP := $(PLATFORM_DIR)/.copied
 LEVELS := ingoda_lane ingoda_chip
 STAGES := synth floorplan place cts route finish
 
+# Antenna diodes after global routing and its repairs
+# (flow/scripts/input_diodes.tcl): in the lane beside the gates of its
+# inputs and beside its SRAM's inputs, in the chip beside the FIFO SRAMs'
+# inputs. The hook is named here, with each level's ORFS call.
+route_hook_ingoda_lane := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/lane_route_diodes.tcl
+route_hook_ingoda_chip := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/chip_route_diodes.tcl
+
 # ORFS call for one level; every level has its own WORK_HOME under build/
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
-	NUM_CORES=$(THREADS_$(1))
+	NUM_CORES=$(THREADS_$(1)) \
+	$(route_hook_$(1))
 
 # RESULTS_<level> points the own checks at another layout of a level, such
 # as the ECO's chip (mk/eco_checks.mk). Set it for checks only, because ORFS
@@ -64,17 +72,21 @@ clean-platform:
 scripts_ingoda_lane = scan_replace lane_macro rows lane_pdn lane_supply_pins lane_pins fastroute \
 	scan_stitch global_connect post_cts antenna_eco
 scripts_ingoda_chip = chip_pads scan_replace chip_macros rows chip_pdn chip_fastroute chip_global_place scan_stitch \
-	chip_scan_stitch global_connect post_cts chip_clocks chip_scan_hold chip_global_route lane_diodes antenna_eco
+	chip_scan_stitch global_connect post_cts chip_clocks chip_scan_hold chip_global_route lane_diodes \
+	chip_route_diodes input_diodes antenna_eco
 # The chip's stages read only the hook scripts that they source (a stage's
 # stamp also holds the one before it, so a change still reaches every later
-# stage); the lane's stages read all of its scripts.
+# stage); the lane's stages read all of its scripts, and its route stage
+# also the diode scripts, which only that stage sources.
+lane_scripts_route = lane_route_diodes input_diodes
 chip_scripts_synth =
 chip_scripts_floorplan = chip_pads scan_replace chip_macros rows chip_pdn global_connect
 chip_scripts_place = chip_global_place scan_stitch chip_scan_stitch chip_fastroute global_connect
 chip_scripts_cts = post_cts chip_clocks chip_scan_hold global_connect
-chip_scripts_route = chip_global_route chip_fastroute lane_diodes global_connect antenna_eco
+chip_scripts_route = chip_global_route chip_fastroute lane_diodes chip_route_diodes input_diodes global_connect antenna_eco
 chip_scripts_finish =
-stage_scripts = $(if $(and $(filter ingoda_chip,$(1)),$(2)),$(chip_scripts_$(2)),$(scripts_$(1)))
+stage_scripts = $(if $(and $(filter ingoda_chip,$(1)),$(2)),$(chip_scripts_$(2)),$(scripts_$(1)) \
+	$(if $(filter ingoda_lane,$(1)),$(if $(filter route,$(2)),$(lane_scripts_route))))
 level_inputs = rtl/*.sv designs/$(1).json constraints/$(1)/*.sdc flow/$(1)/config.mk \
 	$(patsubst %,flow/scripts/%.tcl,$(call stage_scripts,$(1),$(2))) /opt/signoff/sdc.tcl $(PLATFORM_STAMP)
 LANE_VIEWS = $(LANE_ABSTRACT)/ingoda_lane.lef $(LANE_ABSTRACT)/ingoda_lane_fast.lib \

@@ -721,3 +721,32 @@ negative rise delay (-4.71 ns) and no arc from ``out_clk``. After the
 change ``make handoff`` on that build wrote the arc into all three chip
 views and the six views passed.
 
+
+Antennas in the GDS
+-------------------
+
+``make antenna`` (``mk/antenna.mk``, ``scripts/antenna_report.py``) runs
+the kit's antenna deck on the finished chip GDS, ``ingoda_chip.gds`` in the
+chip's results, where the metal and gates inside the lanes and the SRAMs
+are present, unlike in the LEF views that the router's check and
+sign-off's antenna check read. The deck counts a net as protected as a
+whole once any diffusion is joined to it at any layer. The check runs a
+stricter copy of it, which the build writes at run time from the kit's deck
+with three edits: no net is taken as protected as a whole, and at each
+layer a gate's net adds that layer's ratio to the cumulative sum unless a
+diode or driver of more than 0.16 um2 is joined to it by then. The limits
+are the deck's (200 for the cumulative metal ratio without a diode). The
+check prints one line a marker with its rule, its gate's place and its
+ratio, then the count of every rule, and fails on any marker. A report
+that lacks any of the deck's 31 rules, a deck that stops, or a missing GDS
+fails it too. The deck takes over half an hour on the chip
+(``ANTENNA_THREADS``, 4 by default). The ECOs' own checks run it on their
+GDS (``make eco-checks``).
+
+Its bad case, ``make antenna-bad``, writes a small GDS at run time
+(``tests/cases/antenna/bad_gates.py``) with three gates of 0.13 um2 on
+200 um2 of Metal1 each: one bare, one with a 4 um2 diode on the same Metal1
+plate, and one whose diode joins only through a Metal2 strap. The check
+must mark the first and the third from Metal1 (ratio 1538.5) and not the
+second, and fail with the lines of ``bad_gates.expected``; the kit's deck
+as installed would pass the third.

@@ -386,6 +386,54 @@ each of the launch and capture trees; the cause of that was not traced.
 Setup across a crossing is bounded by the core period, so the delay cell
 costs nothing there.
 
+Antenna diodes beside the gates
+-------------------------------
+
+The router's antenna check and sign-off's read the cells' LEF views. The
+lane's abstract has no antenna areas, so neither level sees the whole of a
+net that crosses the lane's edge: the lane's router never sees the chip's
+wire on a lane input, and the chip's router never sees the gates behind
+it. The SRAMs' LEFs give a gate area but only part of the SRAMs' own wire
+behind each input pin. The kit's rule counts a diode, or a driver's
+diffusion, only from the layer whose metal joins it to the gate, so a
+diode elsewhere on the net is not enough: it has to sit beside the gate and
+be joined by the lowest metal. A diode that the legalizer puts tens of um
+away is joined through upper metal, and its own wire then adds to the
+gate's ratio before it is joined. The chip therefore gets these diodes
+(``sg13g2_antennanp``):
+
+- before global routing, beside each lane input and each chip gate that a
+  lane output drives (``flow/scripts/lane_diodes.tcl``, from the chip's
+  pre-route step);
+- after global routing and its repairs, so that the gates are the final
+  ones: in the lane, beside each gate that an input port's net drives and
+  beside each signal input of the attribute SRAM
+  (``flow/scripts/lane_route_diodes.tcl``); in the chip, beside each signal
+  input of the FIFO SRAMs (``flow/scripts/chip_route_diodes.tcl``). An SRAM
+  input that a tie cell drives gets none, since the tie cell's own
+  diffusion sits beside the pin.
+
+The second step (``flow/scripts/input_diodes.tcl``) gives each diode the
+site next to its gate, in the gate's row or the row above or below, and
+for an SRAM pin the nearest place in the rows within 45 um of the pin,
+below the macro's 20 um keep-out. Where that site is taken, the cells
+between it and the nearest free space in the row are pushed along the row
+by the diode's width (1.44 um), so that no cell moves further for one
+diode, and the place with the least distance and push is taken. A diode
+that finds no room is left to detailed placement and counted in the log.
+The step runs between ``global_route -start_incremental`` and
+``-end_incremental``, writes the guides again, and lists its diodes, their
+distance and the cells pushed in the stage's reports folder
+(``input_diodes.txt``). The hook is named in the Makefile, with each
+level's ORFS call.
+
+``make antenna`` (``mk/antenna.mk``) measures the result on the finished
+chip GDS, with the metal and gates inside the lanes and the SRAMs, by the
+kit's antenna deck in a stricter copy that the build writes from the kit's
+deck: at each layer a gate's net adds its metal to the sum unless a diode
+is joined to it by that layer. Every marker fails the check
+(Netlist and layout checks, "Antennas in the GDS").
+
 Antenna repair after routing
 ----------------------------
 

@@ -21,9 +21,10 @@ ECO_FLAT_SOURCE ?= signoff
 ECO_FLAT_SIGNOFF ?= $(ECO_SIGNOFF)/ingoda_chip
 
 ECO_CHECKS := scan-balance scan-order eco-scan-flops scan-shift fourstate top-layer flat-timing \
-	lane-in-chip gds-density supply-current
-# The bad cases of the lane's scan balance, of supply current and of
-# density read no chip layout and run with the release's checks only.
+	lane-in-chip gds-density supply-current antenna
+# The bad cases of the lane's scan balance, of supply current, of density
+# and of antennas read no chip layout and run with the release's checks
+# only.
 ECO_BAD_CASES := scan-balance-bad-chip eco-scan-flops-bad scan-shift-bad fourstate-bad top-layer-bad \
 	flat-timing-bad lane-in-chip-bad
 
