@@ -21,11 +21,13 @@ PLATFORM_STAMP := $(PLATFORM_DIR)/.copied
 LEVELS := ingoda_lane ingoda_chip
 STAGES := synth floorplan place cts route finish
 
-# Antenna diodes after global routing and its repairs
-# (flow/scripts/input_diodes.tcl): in the lane beside the gates of its
-# inputs and beside its SRAM's inputs, in the chip beside the FIFO SRAMs'
-# inputs. The hook is named here, with each level's ORFS call.
-route_hook_ingoda_lane := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/lane_route_diodes.tcl
+# Antenna diodes (flow/scripts/input_diodes.tcl): in the lane beside the
+# gates of its inputs and beside its SRAM's inputs, before global routing
+# and again after its repairs for the gates that those added; in the chip
+# beside the FIFO SRAMs' inputs, after global routing. The hooks are named
+# here, with each level's ORFS call.
+route_hook_ingoda_lane := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/lane_route_diodes.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/lane_repair_diodes.tcl
 route_hook_ingoda_chip := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/chip_route_diodes.tcl
 
 # ORFS call for one level; every level has its own WORK_HOME under build/
@@ -78,7 +80,7 @@ scripts_ingoda_chip = chip_pads scan_replace chip_macros rows chip_pdn chip_fast
 # stamp also holds the one before it, so a change still reaches every later
 # stage); the lane's stages read all of its scripts, and its route stage
 # also the diode scripts, which only that stage sources.
-lane_scripts_route = lane_route_diodes input_diodes
+lane_scripts_route = lane_route_diodes lane_repair_diodes input_diodes
 chip_scripts_synth =
 chip_scripts_floorplan = chip_pads scan_replace chip_macros rows chip_pdn global_connect
 chip_scripts_place = chip_global_place scan_stitch chip_scan_stitch chip_fastroute global_connect
@@ -204,7 +206,7 @@ ci:
 	$(MAKE) --no-print-directory utilization utilization-bad macro-pins macro-pins-bad CHECK_STAGE=1_2_yosys
 	$(MAKE) --no-print-directory scan-balance-ingoda_lane scan-balance-bad-lane CHECK_STAGE=3_place
 	$(MAKE) --no-print-directory fourstate fourstate-bad latency latency-bad
-	$(MAKE) --no-print-directory handoff-lib-bad
+	$(MAKE) --no-print-directory handoff-lib-bad antenna-bad
 	$(MAKE) --no-print-directory eco-src regs-unit regs-unit-bad
 	signoff run $(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out build/signoff_ci/ingoda_chip_eco
 	$(MAKE) --no-print-directory eco-src ECO=1.2

@@ -5,6 +5,6 @@
 source [file join [file dirname [info script]] input_diodes.tcl]
 global_route -start_incremental
 input_diodes::macros RM_IHPSG13_*
-input_diodes::finish
+input_diodes::finish w
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_input_diodes.rpt
 write_guides $::env(RESULTS_DIR)/route.guide

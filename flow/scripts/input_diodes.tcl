@@ -13,11 +13,13 @@
 #   macros      beside each signal input of every instance of a macro whose
 #               master matches a pattern, unless a tie cell drives it (the
 #               tie cell's own diffusion sits beside the pin).
-# They run after global routing and its repairs, so that the gates are the
-# final ones, between global_route -start_incremental and -end_incremental
-# (route_diodes.tcl). A diode takes the site next to its gate: in the
+# A gate that already has a diode of its net within 10 um, and a macro pin
+# given one by an earlier round in the same session, are passed over, so a
+# second round after the repairs of global routing adds diodes only for the
+# gates that those repairs put on the nets (lane_route_diodes.tcl, lane_repair_diodes.tcl,
+# chip_route_diodes.tcl). A diode takes the site next to its gate: in the
 # gate's row, or the row above or below, or for a macro pin the rows within
-# MACRO_WINDOW um of the pin. Where the site is taken, the cells between it
+# 45 um of the pin. Where the site is taken, the cells between it
 # and the nearest free space in that row are pushed along the row by the
 # diode's width, never more, so no cell moves more than 1.44 um for one
 # diode; the place with the least distance and push wins. A diode that finds
@@ -31,11 +33,17 @@ namespace eval input_diodes {
   variable width [$master getWidth]
   variable dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   variable window 45
+  variable near 10
   variable count 0
   variable report {}
   variable fallbacks 0
   variable pushed
   array set pushed {}
+  # Macro pins given a diode in an earlier round of this session
+  variable served
+  if {![array exists served]} {
+    array set served {}
+  }
   # Rows: box and cells of each, and the rows that start at each y
   variable row_box
   variable row_cells
@@ -50,6 +58,12 @@ proc input_diodes::build_rows {} {
   variable row_box
   variable row_cells
   variable rows_at_y
+  variable pushed
+  # a second round in the same session starts from the rows as they are now
+  array unset row_box
+  array unset row_cells
+  array unset rows_at_y
+  array unset pushed
   set id 0
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -283,11 +297,30 @@ proc input_diodes::is_diode {iterm} {
   return [expr {[[$iterm getInst] getMaster] eq $master}]
 }
 
+# Whether NET has a diode whose centre lies within LIMIT um of (X, Y)
+proc input_diodes::has_diode {net x y limit} {
+  variable dbu
+  foreach iterm [$net getITerms] {
+    if {![is_diode $iterm]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
+    set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$dx + $dy <= $limit * $dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Beside each gate that an input port's net drives
 proc input_diodes::port_gates {} {
   variable block
   variable row_box
+  variable near
   set added 0
+  set present 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK}} {
@@ -301,6 +334,10 @@ proc input_diodes::port_gates {} {
       set box [$gate getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[has_diode $net $x $y $near]} {
+        incr present
+        continue
+      }
       set own [row_of $gate]
       set rows [expr {$own eq "" ? {} : [list $own]}]
       # the rows directly above and below, where they span the gate
@@ -315,18 +352,20 @@ proc input_diodes::port_gates {} {
       incr added
     }
   }
-  puts "input_diodes: $added diodes beside the gates of the block's input ports"
+  puts "input_diodes: $added diodes beside the gates of the block's input ports, $present gates with one already"
   return $added
 }
 
 # Beside each signal input of every macro whose master matches PATTERN
 proc input_diodes::macros {pattern} {
   variable block
+  variable served
   variable row_box
   variable window
   variable dbu
   set added 0
   set tied 0
+  set present 0
   foreach inst [$block getInsts] {
     if {![string match $pattern [[$inst getMaster] getName]]} {
       continue
@@ -350,6 +389,12 @@ proc input_diodes::macros {pattern} {
       if {!$ok} {
         error "input_diodes: [$inst getName]/[[$iterm getMTerm] getName] has no shape"
       }
+      set key "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[info exists served($key)]} {
+        incr present
+        continue
+      }
+      set served($key) 1
       set rows {}
       foreach id [array names row_box] {
         lassign $row_box($id) rx1 ry1 rx2 ry2
@@ -361,12 +406,14 @@ proc input_diodes::macros {pattern} {
       incr added
     }
   }
-  puts "input_diodes: $added diodes beside the inputs of $pattern, $tied inputs driven by tie cells left out"
+  puts "input_diodes: $added diodes beside the inputs of $pattern, $present with one already,\
+    $tied driven by tie cells left out"
   return $added
 }
 
-# Supply pins and legality, then the list of diodes in the reports folder
-proc input_diodes::finish {} {
+# Supply pins and legality, then the list of diodes in the reports folder,
+# written anew (MODE w) or added to (MODE a)
+proc input_diodes::finish {{mode w}} {
   variable report
   variable fallbacks
   variable pushed
@@ -377,8 +424,8 @@ proc input_diodes::finish {} {
   }
   check_placement
   puts "input_diodes: [llength $report] diodes, [array size pushed] cells pushed along their rows"
-  set channel [open $::env(REPORTS_DIR)/input_diodes.txt w]
-  puts $channel "# diode net target place"
+  set channel [open $::env(REPORTS_DIR)/input_diodes.txt $mode]
+  puts $channel "# diode | net | target | place"
   foreach item $report {
     puts $channel [join $item " | "]
   }
