@@ -405,27 +405,31 @@ gate's ratio before it is joined. The chip therefore gets these diodes
 - before global routing, beside each lane input and each chip gate that a
   lane output drives (``flow/scripts/lane_diodes.tcl``, from the chip's
   pre-route step);
-- after global routing and its repairs, so that the gates are the final
-  ones: in the lane, beside each gate that an input port's net drives and
-  beside each signal input of the attribute SRAM
-  (``flow/scripts/lane_route_diodes.tcl``); in the chip, beside each signal
-  input of the FIFO SRAMs (``flow/scripts/chip_route_diodes.tcl``). An SRAM
-  input that a tie cell drives gets none, since the tie cell's own
-  diffusion sits beside the pin.
+- in the lane, beside each gate that an input port's net drives and beside
+  each signal input of the attribute SRAM: before global routing, so that
+  the routing stage's repairs see the diodes' load and the cells that they
+  pushed (``flow/scripts/lane_route_diodes.tcl``), and again after those
+  repairs, for the gates that the repairs put on the input nets, hold cells
+  for the most part (``flow/scripts/lane_repair_diodes.tcl``);
+- in the chip, after global routing and its repairs, beside each signal
+  input of the FIFO SRAMs (``flow/scripts/chip_route_diodes.tcl``).
 
-The second step (``flow/scripts/input_diodes.tcl``) gives each diode the
-site next to its gate, in the gate's row or the row above or below, and
+An SRAM input that a tie cell drives gets none, since the tie cell's own
+diffusion sits beside the pin.
+
+The lane's and the FIFO SRAMs' diodes (``flow/scripts/input_diodes.tcl``) take the
+site next to their gate, in the gate's row or the row above or below, and
 for an SRAM pin the nearest place in the rows within 45 um of the pin,
 below the macro's 20 um keep-out. Where that site is taken, the cells
 between it and the nearest free space in the row are pushed along the row
 by the diode's width (1.44 um), so that no cell moves further for one
 diode, and the place with the least distance and push is taken. A diode
 that finds no room is left to detailed placement and counted in the log.
-The step runs between ``global_route -start_incremental`` and
-``-end_incremental``, writes the guides again, and lists its diodes, their
-distance and the cells pushed in the stage's reports folder
-(``input_diodes.txt``). The hook is named in the Makefile, with each
-level's ORFS call.
+A step after global routing runs between ``global_route
+-start_incremental`` and ``-end_incremental`` and writes the guides again.
+Each level lists its diodes, their distance from their gates and the cells
+pushed in the routing stage's reports folder (``input_diodes.txt``). The
+hooks are named in the Makefile, with each level's ORFS call.
 
 ``make antenna`` (``mk/antenna.mk``) measures the result on the finished
 chip GDS, with the metal and gates inside the lanes and the SRAMs, by the

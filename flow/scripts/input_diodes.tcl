@@ -411,15 +411,73 @@ proc input_diodes::macros {pattern} {
   return $added
 }
 
+# Stronger drivers for the macro inputs whose slew the diodes' load took
+# near the macro's limit. On the lane's routed SRAM inputs sign-off read up
+# to 31% above the macro's 0.595 ns, on a net that the routing stage's
+# repair had let pass, while the placement estimate read it within 5% of
+# the routed result; so the placement estimate is read here, and the driver
+# of each input over LIMIT ns takes the smallest drive of its cell of at
+# least four times its own, where there is one.
+proc input_diodes::strengthen {pattern limit} {
+  variable block
+  variable report
+  estimate_parasitics -placement
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] getName] in $changed} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {![regexp {^(.*)_(\d+)$} $master -> stem size]} {
+        continue
+      }
+      set best ""
+      foreach candidate [get_lib_cells */${stem}_*] {
+        set name [get_name $candidate]
+        if {[regexp "^${stem}_(\\d+)\$" $name -> other] && $other >= 4 * $size &&
+            ($best eq "" || $other < $best_size)} {
+          set best $name
+          set best_size $other
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      replace_cell [$cell getName] $best
+      lappend changed [$cell getName]
+      lappend report [list [$cell getName] [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]" \
+        [format "driver %s to %s, slew %.3f ns against %.3f" $master $best $slew $limit]]
+    }
+  }
+  puts "input_diodes: [llength $changed] drivers of $pattern inputs made stronger"
+  return [llength $changed]
+}
+
 # Supply pins and legality, then the list of diodes in the reports folder,
 # written anew (MODE w) or added to (MODE a)
-proc input_diodes::finish {{mode w}} {
+proc input_diodes::finish {{mode w} {resized 0}} {
   variable report
   variable fallbacks
   variable pushed
   global_connect
-  if {$fallbacks} {
-    puts "input_diodes: $fallbacks diodes found no room beside their gates and go to detailed_placement"
+  if {$fallbacks || $resized} {
+    puts "input_diodes: $fallbacks diodes found no room beside their gates and $resized cells changed size;\
+      detailed_placement legalizes them"
     detailed_placement
   }
   check_placement
