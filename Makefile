@@ -26,6 +26,8 @@ STAGES := synth floorplan place cts route finish
 # and again after its repairs for the gates that those added; in the chip
 # beside the FIFO SRAMs' inputs, after global routing. The hooks are named
 # here, with each level's ORFS call.
+# Before the lane's second round, setup is repaired again to a margin of
+# 0.3 ns (flow/scripts/lane_repair_diodes.tcl).
 route_hook_ingoda_lane := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/lane_route_diodes.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/lane_repair_diodes.tcl
 route_hook_ingoda_chip := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/chip_route_diodes.tcl

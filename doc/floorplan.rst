@@ -425,7 +425,14 @@ between it and the nearest free space in the row are pushed along the row
 by the diode's width (1.44 um), so that no cell moves further for one
 diode, and the place with the least distance and push is taken. A diode
 that finds no room is left to detailed placement and counted in the log.
-A step after global routing runs between ``global_route
+The diodes' load and their wire to the SRAM pins can take an SRAM input's
+slew near its limit of 0.595 ns, and the routing estimate does not always
+show it: in a first build a ``sg13g2_buf_1`` on four of the lane SRAM's
+BIST data pins read 0.78 ns at sign-off, 0.62 ns in the placement estimate
+and nothing in the routing stage's report. After the diodes, each level
+therefore reads the placement estimate, and the driver of each SRAM input
+over 0.45 ns takes the smallest drive of its cell of at least four times
+its own. A step after global routing runs between ``global_route
 -start_incremental`` and ``-end_incremental`` and writes the guides again.
 Each level lists its diodes, their distance from their gates and the cells
 pushed in the routing stage's reports folder (``input_diodes.txt``). The
