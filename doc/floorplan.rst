@@ -410,7 +410,11 @@ gate's ratio before it is joined. The chip therefore gets these diodes
   the routing stage's repairs see the diodes' load and the cells that they
   pushed (``flow/scripts/lane_route_diodes.tcl``), and again after those
   repairs, for the gates that the repairs put on the input nets, hold cells
-  for the most part (``flow/scripts/lane_repair_diodes.tcl``);
+  for the most part (``flow/scripts/lane_repair_diodes.tcl``). Ahead of that
+  second round the lane's setup is repaired once more on the global-route
+  estimate, to a margin of 0.3 ns instead of the stage's 0.15 ns: with the
+  diodes, sign-off read the lane's input paths up to 0.17 ns below the
+  flow's final report, and a first build missed by 0.003 ns;
 - in the chip, after global routing and its repairs, beside each signal
   input of the FIFO SRAMs (``flow/scripts/chip_route_diodes.tcl``).
 
