@@ -521,6 +521,123 @@ standard-cell area without fill.
      - 487,455
      - 72.2%
      - `release 1.2 <release_1_2.rst>`_ (release 1.2)
+   * - L14
+     - 1c23d91
+     - lane
+     - routed
+     - not signed off
+     -
+     -
+     -
+     -
+     - 11,123
+     - 180,879
+     - 76.5%
+     - `antenna diodes <antenna_diodes.rst>`_ (equal to L13; the layout before the diodes)
+   * - C22
+     - 1c23d91
+     - chip
+     - routed
+     - not signed off
+     -
+     -
+     -
+     - strict antenna check: 6 nets over 200
+     -
+     -
+     -
+     - `antenna diodes <antenna_diodes.rst>`_ (equal to C21)
+   * - L15
+     - not kept
+     - lane
+     - routed
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - strict antenna check: 1 net over 200
+     - not kept
+     - not kept
+     - not kept
+     - `antenna diodes <antenna_diodes.rst>`_ (diodes placed by the legalizer)
+   * - L16
+     - 493f5fe
+     - lane
+     - routed
+     - -0.021
+     - -0.021
+     - not kept
+     - 0
+     - 0 (router); strict antenna check clean
+     - not kept
+     - not kept
+     - not kept
+     - `antenna diodes <antenna_diodes.rst>`_ (diodes after the repairs only)
+   * - L17
+     - not kept
+     - lane
+     - stopped in routing
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `antenna diodes <antenna_diodes.rst>`_ (rows read twice)
+   * - L18
+     - bee7310
+     - lane
+     - routed
+     - met, figure not kept
+     - 0
+     - not kept
+     - 0
+     - 0 (router); strict antenna check clean; slew fails
+     - not kept
+     - not kept
+     - not kept
+     - `antenna diodes <antenna_diodes.rst>`_
+   * - L19
+     - 64de088
+     - lane
+     - routed
+     - -0.003
+     - -0.003
+     - not kept
+     - 0
+     - 0 (router); strict antenna check clean
+     - not kept
+     - not kept
+     - not kept
+     - `antenna diodes <antenna_diodes.rst>`_
+   * - L20
+     - 21cd54f
+     - lane
+     - routed
+     - +0.103
+     - 0
+     - +0.153 / +0.071
+     - 0
+     - 0; DRC passes; strict antenna check clean
+     - 11,617
+     - 183,735
+     - 77.1%
+     - `antenna diodes <antenna_diodes.rst>`_ (the lane of C23)
+   * - C23
+     - 21cd54f
+     - chip
+     - stopped in routing
+     -
+     -
+     -
+     - 0
+     - 0 after detailed routing; antenna rounds not ended
+     -
+     -
+     -
+     - `antenna diodes <antenna_diodes.rst>`_ (release 1.0 with the diodes)
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

@@ -1,0 +1,156 @@
+Antenna diodes beside the gates: runs L14 to L20, C22 and C23
+=============================================================
+
+The finished GDS of every chip layout broke the kit's antenna rule, read
+strictly, on nets that reach gates inside a lane or an SRAM. The router's
+check and sign-off's read the LEF views, which hold neither the chip's
+wire behind a lane's pins nor all of an SRAM's own wire, so both passed.
+This page records the new check that measures it on the GDS (``make
+antenna``, Netlist and layout checks, "Antennas in the GDS"), the diode
+placement that mends it (floorplan notes, "Antenna diodes beside the
+gates") and the builds that led there. All ran on one machine, with a
+build folder of their own for the build before the change, the lane's flow
+at 6 threads and the chip's at 8.
+
+The check on the layout before the change
+-----------------------------------------
+
+L14 and C22 rebuilt commit 1c23d91, the commit of release 1.2's records,
+in a build folder of their own. Both equal L13 and C21 byte for byte
+(lane ``6_final.odb`` 7bf6dd191a82, ``6_final.v`` 745ef45ada22; chip
+``3_place.odb`` 014ce176ec7e, ``4_cts.odb`` 3c9d930b14e9,
+``5_2_route.odb`` e1280fd68aca, ``6_final.odb`` 3b4a2a8bd022,
+``6_final.v`` 054266ca92ba), so C22 is release 1.0's layout as released.
+The strict check on C22's ``ingoda_chip.gds`` (``make antenna`` with
+``ANTENNA_GDS`` and ``ANTENNA_DIR`` pointed at that build, 4 threads, 31
+minutes) failed with 50 markers in 5 rules: 12 gates, two gate shapes
+each to six nets, all inside the lanes near their east edges. The worst
+ratios of the six were 716.6, 694.6 and 629.4 from Metal4, 311.9 and 298.6
+from Metal4, and 200.3 from Metal3. The first five match, about 0.5%
+lower, the five nets listed against release 1.0's layout (719, 697, 633,
+314 and 302 on Metal4); the sixth lies within the 220 that sign-off's
+notes say may stand, and fails this check all the same.
+
+The bad case of the check (``make antenna-bad``) marks the bare gate and
+the gate whose diode joins only through Metal2, at a ratio of 1538.5 from
+Metal1 up (14 markers in 7 rules), and not the gate whose diode sits on
+its Metal1 plate. The kit's deck as installed marks only the bare gate (7
+markers): it takes the third gate's net as protected from Metal1 on.
+
+Lane builds
+-----------
+
+Every lane build below starts from the same placed and clock-tree lane as
+L14 (``4_cts.odb`` b0066a14e702); only the routing stage and what follows
+differ. "Strict check" is the deck of ``make antenna`` run on the lane's
+own ``6_final.gds`` (the lane alone, without the chip's wire), which took
+about 4.5 minutes at 2 to 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Diodes
+     - Strict check, lane alone
+     - Lane sign-off
+   * - L15
+     - before 493f5fe, not kept
+     - before global routing, beside each input pin and each gate of an
+       input net and each SRAM input (786), placed by the legalizer
+     - 8 markers on one net, ``attr_data[56]``: ratio 204.5 from Metal4
+       at the delay cell ``hold2980``, which the routing stage's repair
+       had put between the pin and the gate; the net's two diodes lay 76
+       and 86 um away and were joined through Metal4 and Metal5
+     - not run to the end
+   * - L16
+     - 493f5fe
+     - after global routing and its repairs, beside each gate of an input
+       net and each SRAM input not driven by a tie cell (406), each in the
+       site next to its gate, row neighbours pushed
+     - no marker
+     - slack fails: setup -0.021 ns, ``snap_objects[114]`` to
+       ``u_attr/pin_addr[6]``
+   * - L17
+     - between 493f5fe and bee7310, not kept
+     - before global routing and again after its repairs; the second
+       round read every cell into its row twice and left 51 diodes to the
+       legalizer
+     - stopped in detailed routing
+     - not run
+   * - L18
+     - bee7310
+     - before global routing (405) and again after its repairs (65)
+     - no marker
+     - electrical fails: slew 0.781 ns against 0.595 ns on four BIST data
+       pins of the SRAM, driven by a ``sg13g2_buf_1`` that the routing
+       stage's repair had added; setup passes
+   * - L19
+     - 64de088
+     - as L18, and a driver of four times the drive for each SRAM input
+       over 0.45 ns in the placement estimate (that buffer, to
+       ``sg13g2_buf_4``)
+     - no marker
+     - slack fails: setup -0.003 ns, ``snap_objects[47]`` to
+       ``u_attr/pin_addr[2]``; the net from ``_48_`` to the register,
+       240 um at the same places as in L14, read 44 fF against 27 fF
+   * - L20
+     - 21cd54f
+     - as L19, with setup repaired again to a margin of 0.3 ns ahead of
+       the second round (19 endpoints: 13 buffers, 51 cells upsized)
+     - no marker
+     - SIGNOFF PASS, 29 checks (``signoff_ingoda_lane_l20.txt``)
+
+L20 is the lane of every chip layout below. Its routing stage put 250
+diodes beside gates of input nets and 155 beside SRAM inputs before
+global routing (129 SRAM inputs are driven by tie cells and got none), and
+76 beside the gates that the repairs added afterwards: 481 in all, at most
+6.42 um from their gate, and those of the SRAM 22.8 to 38.9 um from their
+pin, below the SRAM's 20 um keep-out. The first round pushed 592 cells
+along their rows and the second 446, by at most 1.44 um for each diode.
+The router's own rounds added 3 diodes and a jumper. The flow's final
+worst slack is 0.26 ns (L14: 0.24 ns), with no slew violation.
+
+L20's sign-off, against L13's: setup +0.103 ns (L13 +0.098 ns), hold
++0.071 ns at the fast corner (+0.069 ns), IR drop 0.047%, 11,617 placed
+cells (11,123), 183,735 um2 of cells, 77.1% utilization (76.5%); the
+record check against L13's figures passed. The sign-off's own antenna
+check passed on every build.
+
+Chip builds
+-----------
+
+C23 is release 1.0's chip at commit 21cd54f on L20's views, from an
+empty chip folder. Its routing stage put 456 diodes beside the FIFO
+SRAMs' inputs after global routing (792 of their inputs are driven by tie
+cells and got none), pushed 490 cells along their rows and found no SRAM
+input over 0.45 ns. Global routing's own antenna repair put in 98 diodes.
+Detailed routing ended with 0 violations at 03:34; the router's antenna
+rounds after it (26 diodes in the first) were still running when this
+work stopped, so C23 has no
+finished GDS, and the strict check has run on no chip layout with the
+diodes.
+
+Releases 1.1 and 1.2 with the diodes (E8 and E9, ``make eco-layout`` and
+``make eco-layout ECO=1.2``) were not built in this session, nor was any
+chip layout with the diodes signed off.
+
+Times
+-----
+
+From 26 to 27 December 2026.
+
+=====================================================  ==============
+Step                                                   UTC
+=====================================================  ==============
+L14 and C22 at 1c23d91, at lower priority              22:29 to 01:58
+L15, and a chip on it stopped in its floorplan         22:32 to 23:20
+L16, and a chip on it stopped in placement             23:19 to 00:10
+L17, stopped in detailed routing                       00:09 to 00:15
+L18, and a chip on it stopped in placement             00:15 to 00:52
+L19, and a chip on it stopped in placement             00:52 to 01:35
+L20                                                    01:35 to 02:00
+C23, from synthesis, stopped in routing                02:00 to 04:10
+strict check on C22 (4 threads, at lower priority)     02:10 to 02:41
+lane sign-off, L20 (5 threads)                         02:00 to 02:15
+=====================================================  ==============

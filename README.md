@@ -15,13 +15,55 @@ SPI control, scan and memory BIST.
 
 ![Release 1.2's cells in the output FIFO's write side, highlighted (run E7)](runs/eco_area_1_2.png)
 
+## Antennas in the GDS
+
+The released layouts break the kit's antenna rule, read strictly, on nets
+into gates inside the lanes, which neither the router's antenna check nor
+sign-off's can see, since both read the LEF views. Release 1.0's GDS was
+measured here; releases 1.1 and 1.2, routed again on it by their ECOs,
+were not.
+`make antenna` (`mk/antenna.mk`) now measures it: it runs the kit's
+antenna deck on the finished GDS in a stricter copy, written at run time,
+that counts a diode only from the layer whose metal joins it to the gate,
+and fails on any marker. On release 1.0's layout as released (run C22,
+byte-identical to C20 and C21) it failed with six nets, ratios 716.6,
+694.6, 629.4, 311.9, 298.6 (from Metal4) and 200.3 (from Metal3) against
+the limit of 200 (`runs/antenna_diodes.rst`). Its bad case
+(`make antenna-bad`, in `make ci`) must mark a bare gate and a gate whose
+diode joins only through Metal2, and not a gate with its diode on its
+Metal1 plate; the kit's deck as installed passes the second of these.
+
+The flow now puts an antenna diode in the site beside each gate of a lane
+input inside the lane, and beside each SRAM input that no tie cell drives,
+at both levels (floorplan notes, "Antenna diodes beside the gates"). State
+of the layouts built with them, at commit 21cd54f:
+
+- The lane (run L20) gives SIGNOFF PASS, 29 checks
+  (`runs/signoff_ingoda_lane_l20.txt`): setup +0.103 ns, hold +0.071 ns,
+  IR drop 0.047%. The strict check on the lane's own GDS finds no marker.
+  Five lane builds before it (L15 to L19) showed what the diodes need:
+  the site next to the gate, a second round after the routing stage's
+  repairs, stronger drivers for SRAM inputs near their slew limit and a
+  second setup repair (`runs/antenna_diodes.rst`).
+- Release 1.0's chip with that lane (run C23) was still in detailed
+  routing when this work stopped: no chip layout with the diodes has yet
+  been measured by `make antenna` or signed off.
+- Releases 1.1 and 1.2 on it (runs E8 and E9, `make eco-layout`) are not
+  built. Their `[frozen]` tables name the cells that the ECOs removed
+  from C20 and E5, and have to be written again by `eco/frozen_except.py`
+  from the new builds' lists before their sign-off.
+
+Until the new chip layouts are signed off, the releases below stand as
+signed off with the layouts named there, and those layouts carry the
+antenna faults above.
+
 ## Releases
 
 | Release | Commit | Change | Runs | State |
 |---|---|---|---|---|
-| 1.0 | 0c85620 | First release: both levels from `rtl/` to GDS with `make layout` | L11 (lane), C19 (chip); rebuilt equal as L12 and C20 | signed off |
-| 1.1 | bf21b70 | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst); the design's inputs are those of 679c3ee | E4 (chip), with L12's lane; rebuilt equal as E5 | signed off |
-| 1.2 | 1b86e65 | An output soft reset loses only what the output FIFO held (`out_fifo`), made as a functional ECO on release 1.1's routed chip (doc/eco.rst, "Release 1.2") | E7 (chip), with L13's lane | signed off |
+| 1.0 | 0c85620 | First release: both levels from `rtl/` to GDS with `make layout` | L11 (lane), C19 (chip); rebuilt equal as L12 and C20 | signed off; breaks the strict antenna reading (above) |
+| 1.1 | bf21b70 | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst); the design's inputs are those of 679c3ee | E4 (chip), with L12's lane; rebuilt equal as E5 | signed off; not measured by the strict antenna reading |
+| 1.2 | 1b86e65 | An output soft reset loses only what the output FIFO held (`out_fifo`), made as a functional ECO on release 1.1's routed chip (doc/eco.rst, "Release 1.2") | E7 (chip), with L13's lane | signed off; not measured by the strict antenna reading |
 
 Release 1.2 is **signed off** (SIGNOFF PASS in the plain run, run E7,
 `runs/release_1_2.rst`). It mends the output soft reset, which in
@@ -112,7 +154,9 @@ build C19/L11 (`runs/chip_route_8.rst`) signed off in the same way.
 - `make handoff-1.0` then built every release 1.0 view (87 files, 367.5 MB).
 
 Release 1.1 leaves `rtl/`, `tb/`, `constraints/` and `flow/` as release
-1.0 has them, so `make` still builds release 1.0 exactly. Its RTL and
+1.0 has them. Since the antenna diodes (commit 493f5fe and after), `make
+layout` builds release 1.0's design with them (runs L20 and C23), and no
+longer the released layout C20. Its RTL and
 bench changes are patches in `eco/`, applied to a copy under
 `build/eco/src`, and its layout is a scripted ECO on release 1.0's routed
 database (`make eco-layout`, doc/eco.rst, `runs/eco_1.rst`):
@@ -171,7 +215,7 @@ another run. Release 1.1's are in `runs/release_1_1.rst` and
 | Die area | at most 7,316,000 um2 | 7,315,943 um2 (2704.80 um square) | sign-off goals, run C20 |
 | Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip 0.915% (VDD), 0.930% (VSS) | sign-off, runs L12 and C20 |
 | Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C20 |
-| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS, antennas 0 nets | runs L12 and C20 |
+| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS, antennas 0 nets in sign-off; antennas in the GDS read strictly (`make antenna`): 6 nets over the limit on the released layout (C22, equal to C20); the layout with the diodes (C23) not yet measured | runs L12 and C20; C22 and C23 |
 | Signal routing on Metal1 to Metal5 | no signal wire above Metal5 | chip: 27,372 nets, none above Metal5, 50 port pins on bond pads; lane: sign-off routing passes | `make top-layer` (chip), sign-off routing (lane) |
 | Gate-level simulation | passes | lane and chip, every item | sign-off, runs L12 and C20 |
 
@@ -235,7 +279,20 @@ Closed:
   specification's grouped budget counts the wait of layers that open
   several groups.
 
+- The strict antenna check on the finished GDS (`make antenna`, in the
+  own checks of every chip layout) with its bad case in CI, and the
+  flow's antenna diodes beside the lanes' input gates and the SRAMs'
+  inputs; the lane built with them (L20) gives SIGNOFF PASS, 29 checks
+  (`runs/signoff_ingoda_lane_l20.txt`), setup +0.103 ns and hold
+  +0.071 ns.
+
 Open (see `runs/` and the verification plan):
+- Antennas in the GDS: release 1.0's layout breaks the rule when read
+  strictly (six nets, `runs/antenna_diodes.rst`); the layouts of releases
+  1.1 and 1.2 were not measured here. The
+  flow's diodes mend it in the lane (L20), but the chip with them (C23)
+  and releases 1.1 and 1.2 on it (E8, E9) have not been built to the end,
+  measured or signed off, so no release layout is yet free of the faults.
 - Release 1.2's steps of `make signoff` have not run as one target: its
   runs were made with the same commands one step at a time
   (`runs/release_1_2.rst`). Release 1.1's layout rebuilt byte-identical
@@ -294,13 +351,14 @@ with its floorplan check, the chip's synthesis on the lane's views,
 `signoff run --early` on both levels, and the own checks that need no
 layout (utilization, macro pins, scan balance of the placed lane, the
 four-state simulation and the latency check, each with its bad case,
-and the bad case of the hand-off's Liberty arc check). For release 1.1 it
+and the bad cases of the hand-off's Liberty arc check and of the strict
+antenna check). For release 1.1 it
 applies the patches in `eco/`, runs the unit testbench of `regs` on the
 patched copy and on release 1.0's `regs` (which must fail), and runs
 `signoff run signoff/ingoda_chip_eco.toml --only
 lock,design,bench,coverage,mutants`, and the same for release 1.2 with
 `signoff/ingoda_chip_1_2.toml`. On commit 1b86e65 it passed in 16
-minutes.
+minutes, and on a0634bd in 28 minutes beside layout runs.
 
 `make signoff` builds both levels from a clean checkout to GDS (`make
 layout`: the lane, its views from the routed lane, the chip, and the
