@@ -125,15 +125,17 @@ empty chip folder. Its routing stage put 456 diodes beside the FIFO
 SRAMs' inputs after global routing (792 of their inputs are driven by tie
 cells and got none), pushed 490 cells along their rows and found no SRAM
 input over 0.45 ns. Global routing's own antenna repair put in 98 diodes.
-Detailed routing ended with 0 violations at 03:34; the router's antenna
-rounds after it (26 diodes in the first) were still running when this
-work stopped, so C23 has no
-finished GDS, and the strict check has run on no chip layout with the
-diodes.
+Detailed routing ended with 0 violations; the router's antenna rounds
+after it added 26 and then 8 diodes and left none in breach, and the
+flow's antenna stage found nothing to do. The finished ``ingoda_chip.gds``
+(seal ring and fill, density passed) was written at 04:04. ``make
+antenna`` on it (14 threads, 04:05 to 04:26) passed: no marker in the
+deck's 31 rules, where C22 had six nets over the limit. C23 was not signed
+off in this session.
 
 Releases 1.1 and 1.2 with the diodes (E8 and E9, ``make eco-layout`` and
-``make eco-layout ECO=1.2``) were not built in this session, nor was any
-chip layout with the diodes signed off.
+``make eco-layout ECO=1.2``) were not built in this session, and no chip
+layout with the diodes was signed off.
 
 Times
 -----
@@ -150,7 +152,8 @@ L17, stopped in detailed routing                       00:09 to 00:15
 L18, and a chip on it stopped in placement             00:15 to 00:52
 L19, and a chip on it stopped in placement             00:52 to 01:35
 L20                                                    01:35 to 02:00
-C23, from synthesis, stopped in routing                02:00 to 04:10
+C23, from synthesis to the finished GDS                02:00 to 04:04
 strict check on C22 (4 threads, at lower priority)     02:10 to 02:41
+strict check on C23 (14 threads)                       04:05 to 04:26
 lane sign-off, L20 (5 threads)                         02:00 to 02:15
 =====================================================  ==============

@@ -628,12 +628,12 @@ standard-cell area without fill.
    * - C23
      - 21cd54f
      - chip
-     - stopped in routing
-     -
+     - routed
+     - not signed off
      -
      -
      - 0
-     - 0 after detailed routing; antenna rounds not ended
+     - 0 (router); strict antenna check clean
      -
      -
      -

@@ -45,9 +45,10 @@ of the layouts built with them, at commit 21cd54f:
   the site next to the gate, a second round after the routing stage's
   repairs, stronger drivers for SRAM inputs near their slew limit and a
   second setup repair (`runs/antenna_diodes.rst`).
-- Release 1.0's chip with that lane (run C23) was still in detailed
-  routing when this work stopped: no chip layout with the diodes has yet
-  been measured by `make antenna` or signed off.
+- Release 1.0's chip with that lane (run C23) is built to its finished
+  GDS (0 routing violations, none left in the router's antenna check).
+  `make antenna` on it finds no marker, where the released layout had
+  six nets. It is not signed off.
 - Releases 1.1 and 1.2 on it (runs E8 and E9, `make eco-layout`) are not
   built. Their `[frozen]` tables name the cells that the ECOs removed
   from C20 and E5, and have to be written again by `eco/frozen_except.py`
@@ -215,7 +216,7 @@ another run. Release 1.1's are in `runs/release_1_1.rst` and
 | Die area | at most 7,316,000 um2 | 7,315,943 um2 (2704.80 um square) | sign-off goals, run C20 |
 | Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip 0.915% (VDD), 0.930% (VSS) | sign-off, runs L12 and C20 |
 | Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C20 |
-| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS, antennas 0 nets in sign-off; antennas in the GDS read strictly (`make antenna`): 6 nets over the limit on the released layout (C22, equal to C20); the layout with the diodes (C23) not yet measured | runs L12 and C20; C22 and C23 |
+| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS, antennas 0 nets in sign-off; antennas in the GDS read strictly (`make antenna`): 6 nets over the limit on the released layout (C22, equal to C20), none on the layout with the diodes (C23, not signed off) | runs L12 and C20; C22 and C23 |
 | Signal routing on Metal1 to Metal5 | no signal wire above Metal5 | chip: 27,372 nets, none above Metal5, 50 port pins on bond pads; lane: sign-off routing passes | `make top-layer` (chip), sign-off routing (lane) |
 | Gate-level simulation | passes | lane and chip, every item | sign-off, runs L12 and C20 |
 
@@ -289,10 +290,10 @@ Closed:
 Open (see `runs/` and the verification plan):
 - Antennas in the GDS: release 1.0's layout breaks the rule when read
   strictly (six nets, `runs/antenna_diodes.rst`); the layouts of releases
-  1.1 and 1.2 were not measured here. The
-  flow's diodes mend it in the lane (L20), but the chip with them (C23)
-  and releases 1.1 and 1.2 on it (E8, E9) have not been built to the end,
-  measured or signed off, so no release layout is yet free of the faults.
+  1.1 and 1.2 were not measured here. With the flow's diodes the lane
+  (L20) signs off and release 1.0's chip (C23) has no marker, but C23 is
+  not signed off and releases 1.1 and 1.2 on it (E8, E9) are not built,
+  so no signed-off release layout is yet free of the faults.
 - Release 1.2's steps of `make signoff` have not run as one target: its
   runs were made with the same commands one step at a time
   (`runs/release_1_2.rst`). Release 1.1's layout rebuilt byte-identical
