@@ -375,12 +375,17 @@ source $::env(INGODA_SDC)
 estimate_parasitics -placement
 
 # Rising core_clk at the slow corner, or nothing where core_clk does not
-# reach the pin upright
+# reach the pin upright, or where another clock reaches it as well: the
+# flow's SDC leaves test_mode free, so core_clk also reaches the SPI
+# domain's tree through its clock mux, and with arrivals alone a leaf of
+# that tree can pass for one of core_clk's.
 proc slow_arrival {pin_name} {
   sta::worst_slack_cmd max
   set pin [sta::find_pin $pin_name]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times core_clk slow]} {
+  set vertex [lindex [$pin vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  set clocks [dict keys [::clock_arrival::at_vertex $vertex rise 0]]
+  if {![dict exists $times core_clk slow] || $clocks ne {core_clk}} {
     return {}
   }
   return [sta::time_sta_ui [dict get $times core_clk slow]]
@@ -389,8 +394,9 @@ proc slow_arrival {pin_name} {
 # Clock leaves
 # New registers take core_clk from a leaf of the plain tree whose arrival
 # lies within CLOCK_WINDOW of the block's mean and which drives fewer than
-# the tree's cluster size. The pad registers' early leaves and the SPI
-# domain's leaf are left out by name and by arrival.
+# the tree's cluster size. The pad registers' early leaves are left out by
+# name, and the leaves of other clocks' trees, the SPI domain's among them,
+# by the clocks that reach them (slow_arrival).
 set early_patterns {u_core/u_regs/irq$* u_core/u_bist/bist_done$* u_core/u_bist/bist_fail$* u_core/u_span_fifo/in_afull$*}
 set window $::env(ECO_CLOCK_WINDOW)
 set cluster $::env(CTS_CLUSTER_SIZE)
