@@ -6,19 +6,19 @@ ingoda_chip,bench_func_cycles_per_run,4.002
 ingoda_chip,bench_grouped_cycles_per_run,7.593
 ingoda_chip,bench_power_end_ns,54854.5
 ingoda_chip,bench_power_start_ns,174.5
-ingoda_chip,cell_area_um2,482892
+ingoda_chip,cell_area_um2,485207
 ingoda_chip,core_area_um2,3.92468e+06
 ingoda_chip,die_area_um2,7.31594e+06
-ingoda_chip,excepted_endpoints,15380
+ingoda_chip,excepted_endpoints,15368
 ingoda_chip,exceptions,24
-ingoda_chip,hold_slack_ns,0.053847
+ingoda_chip,hold_slack_ns,0.056449
 ingoda_chip,max_delays_ns,58.51
 ingoda_chip,period_ns,8.51
-ingoda_chip,power_mw,144.71
-ingoda_chip,setup_slack_ns,0.440746
+ingoda_chip,power_mw,144.726
+ingoda_chip,setup_slack_ns,0.479553
 ingoda_chip,synth_cells,22733
-ingoda_chip,timed_endpoints,36781
-ingoda_chip,wire_length_um,1.97762e+06
+ingoda_chip,timed_endpoints,36783
+ingoda_chip,wire_length_um,1.98135e+06
 ingoda_chip_1_2,bench_bist_cycles,5130
 ingoda_chip_1_2,bench_cycles_per_run,4
 ingoda_chip_1_2,bench_edge_latency,21
