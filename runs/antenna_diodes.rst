@@ -130,12 +130,23 @@ after it added 26 and then 8 diodes and left none in breach, and the
 flow's antenna stage found nothing to do. The finished ``ingoda_chip.gds``
 (seal ring and fill, density passed) was written at 04:04. ``make
 antenna`` on it (14 threads, 04:05 to 04:26) passed: no marker in the
-deck's 31 rules, where C22 had six nets over the limit. C23 was not signed
-off in this session.
+deck's 31 rules, where C22 had six nets over the limit.
 
-Releases 1.1 and 1.2 with the diodes (E8 and E9, ``make eco-layout`` and
-``make eco-layout ECO=1.2``) were not built in this session, and no chip
-layout with the diodes was signed off.
+C23 was signed off on 27 December with ``--record``, since its figures
+move (``signoff_ingoda_chip_c23.txt``): SIGNOFF PASS, 30 checks, DRC with
+the kit's extra rules included (0 violations; the DRC step alone took 2 h
+35 min at 7 threads beside two layout runs). Against C20: setup +0.480 ns
+(C20 +0.441 ns; worst in ``bist`` mode, ``u_spi/command[7]`` to
+``spi_miso``, and +0.593 ns on the ``in_afull`` pin strobe), hold +0.056 ns
+at the fast corner (+0.054 ns), IR drop 0.964% on VSS and 0.939% on VDD
+(0.930% and 0.915%), power 144.73 mW (144.71 mW), 29,085 placed cells
+(28,683) and 485,207 um2 of cells (483,178). Sign-off's own antenna check
+passed, as on every build. Every own check of ``make own-checks``'s list
+but the strict antenna check, which had passed on the same GDS the day
+before, ran on C23 with its bad cases, one make at a time: all passed and
+every bad case failed as expected (``own_checks_c23.txt``); flat timing across both levels read
+setup +0.250 ns and hold +0.043 ns (fast), and the scan shift simulation
+passed 4 patterns on 8 chains of 1,092 to 1,098 flops.
 
 Times
 -----

@@ -624,20 +624,20 @@ standard-cell area without fill.
      - 11,617
      - 183,735
      - 77.1%
-     - `antenna diodes <antenna_diodes.rst>`_ (the lane of C23)
+     - `antenna diodes <antenna_diodes.rst>`_ (the lane of C23 and E8 to E11)
    * - C23
      - 21cd54f
      - chip
      - routed
-     - not signed off
-     -
-     -
+     - +0.480
      - 0
-     - 0 (router); strict antenna check clean
-     -
-     -
-     -
-     - `antenna diodes <antenna_diodes.rst>`_ (release 1.0 with the diodes)
+     - +0.127 / +0.056
+     - 0
+     - 0 (router); DRC passes; strict antenna check clean
+     - 29,085
+     - 485,207
+     - 72.1%
+     - `antenna diodes <antenna_diodes.rst>`_ (release 1.0 with the diodes; signed off)
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).
