@@ -169,10 +169,15 @@ A new register takes ``core_clk`` from a leaf of the plain tree within
 50 ps of the mean of the block's registers (2.809 ns) and which drives
 fewer than eight sinks, the tree's cluster size. The leaves of the pad
 registers (``irq``, ``bist_done``, ``bist_fail``, ``in_afull``) are left
-out by name, and the inverted SPI leaf by the upright-arrival test. 24
-leaves qualify, and every new register found room on one, so no leaf
-buffer was added. Each register's leaf and arrival are listed in the
-step's report (``5_1_eco_place.txt``).
+out by name, and every leaf or register that another clock reaches as
+well by the clocks at its pin: the flow's SDC leaves ``test_mode`` free,
+so ``core_clk`` also reaches the SPI domain's tree through its clock mux,
+at arrivals that can lie within the window. On release 1.0's layout with
+the antenna diodes (run E10, on C23) 12 leaves qualify against the
+block's mean of 2.783 ns, and every new register found room on one
+(2.765 to 2.825 ns), so no leaf buffer was added; on the released layout
+(run E4, on C20) 24 qualified against 2.809 ns. Each register's leaf and
+arrival are listed in the step's report (``5_1_eco_place.txt``).
 
 Scan
 ----
@@ -284,9 +289,11 @@ as many (``cells_added`` at most 334):
 their pin registers, 1,935 instances between (1470.7, 499.0) and
 (2341.0, 2128.1) um, so its mean clock arrival says little about the
 write side. The new register's leaf is therefore chosen against the mean
-of the 30 rewired registers (``ECO_CLOCK_PEERS = rewired``, 2.923 ns at
-the slow corner). Ten leaves qualified, and ``last_taken`` went on one at
-2.919 ns. It is spliced into its scan chain after the nearest chip-level
+of the 30 rewired registers (``ECO_CLOCK_PEERS = rewired``). On release
+1.1's layout as released (run E7, on E5) the mean was 2.923 ns at the slow
+corner, ten leaves qualified, and ``last_taken`` went on one at 2.919 ns;
+on release 1.1's layout with the antenna diodes (run E11, on E10) the
+mean was 2.916 ns, one leaf qualified, and it went on that at 2.906 ns. It is spliced into its scan chain after the nearest chip-level
 scan flop, the output FIFO's ``read_data[47]`` pin register, and takes its
 reset from the nearest net of ``rst_n``'s tree with room. One delay cell
 was added for hold, on the scan input of the flop that now follows it.
