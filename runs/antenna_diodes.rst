@@ -1,5 +1,5 @@
-Antenna diodes beside the gates: runs L14 to L20, C22 and C23
-=============================================================
+Antenna diodes beside the gates: runs L14 to L20, C22, C23 and E8 to E11
+========================================================================
 
 The finished GDS of every chip layout broke the kit's antenna rule, read
 strictly, on nets that reach gates inside a lane or an SRAM. The router's
@@ -148,10 +148,85 @@ every bad case failed as expected (``own_checks_c23.txt``); flat timing across b
 setup +0.250 ns and hold +0.043 ns (fast), and the scan shift simulation
 passed 4 patterns on 8 chains of 1,092 to 1,098 flops.
 
+Releases 1.1 and 1.2 on C23
+---------------------------
+
+``make eco-layout`` and ``make eco-layout ECO=1.2`` build the two ECOs on
+the chip with the diodes, each from the routed database before it, at 8
+threads. Their syntheses came out as before (release 1.1's
+``1_2_yosys.v`` acfd8dc30bd9, its ``eco_patch.json`` 881ad3c93b3b;
+release 1.2's synthesis 1e61915d9799). The lane inside is L20's.
+
+E8 (commit dc8ae11, 05:00 to 06:03) placed release 1.1's patch on C23:
+259 gates, 19 registers, 3 far-input buffers, 25 fanout buffers and 19
+hold delay cells (325 added), 73 gates swept, no start cell moved. 18 of
+its 19 new registers went on leaves of the SPI domain's clock tree
+(``clknet_4_*_0_u_core/spi_domain_clk``), whose ``core_clk`` arrival
+through the SPI clock mux (2.781 to 2.794 ns) lay within 50 ps of the
+register block's mean (2.783 ns). Routing ended with 0 violations; the
+router's antenna round put in 137 diodes. The strict check on its GDS
+passed (no marker in 31 rules, 06:16 to 06:37). Its sign-off failed
+equivalence (18 registers' clocks differ from the synthesised netlist),
+crossings (265 unlisted crossings from ``core_clk`` into ``spi_sclk``)
+and gate-level simulation (``errors`` and ``band``: ``LINE_TARGET`` read
+back wrong, no interrupt at the target); the run was stopped after the
+power check (``signoff_ingoda_chip_eco_e8.txt``). E9 (06:03 to 06:51),
+release 1.2 on E8, was routed and finished but not checked, since E8 was
+wrong.
+
+The ECO placement step now leaves out every leaf and peer register that a
+clock other than ``core_clk`` reaches (commit 9d4f1da, doc/eco.rst,
+"Clock").
+
+E10 (commit 9d4f1da, 07:17 to 08:05) is release 1.1 on C23 with that
+step: 12 leaves qualified, and the 19 registers went on ``core_clk``
+leaves between 2.765 and 2.825 ns; 259 gates, 19 registers, 3 far-input
+buffers, 25 fanout buffers and 10 hold delay cells (316 added), 73 gates
+swept, no start cell moved. The router ended with 0 violations after its
+antenna rounds (140 diodes, then 1). The ``[frozen]`` table of release
+1.1's configuration was written again from E10's lists (73 removed cells,
+19 new sinks). ``make antenna`` on its GDS passed: no marker in 31 rules.
+The own checks (``eco_checks_e10.txt``) passed except flat timing, which
+read setup -0.010 ns in ``bist`` mode at the slow corner, on the half-cycle
+path from ``u_spi/command[7]`` to the falling-edge ``spi_miso`` register;
+every bad case failed as expected. Sign-off's own reading of that path is
++0.030 ns. Its net from ``u_spi/_244_`` (an ``sg13g2_nor3_1`` at (1384.8,
+1882.4) um) to the first of the four repeaters down to the south pad,
+300 um away, read 52.8 fF after the ECO's new route, against 36.4 fF in
+C23, where the same path had +0.480 ns in sign-off and +0.250 ns in flat
+timing. E10's sign-off (``--record``, from 08:05) had passed 28 checks with
+no failure when this record was written, 10:40: every check but DRC and
+those that follow it (levels, goals, record), with setup +0.030 ns (that
+``spi_miso`` path) and hold +0.059 ns at the fast corner. Its DRC, the
+long decks of the kit's extra rules, was still running, so E10 is not
+signed off.
+
+E11 (commit 9d4f1da, 08:05 to 09:21) is release 1.2 on E10: 157 gates,
+the ``last_taken`` register, 7 fanout buffers and 1 hold delay cell after
+spreading (166 added), 148 gates swept, no start cell moved; one leaf
+qualified against the 30 rewired registers' mean of 2.916 ns, and
+``last_taken`` went on it at 2.906 ns. Its router ended with 0 violations after its antenna rounds (47
+diodes, then 1). The ``[frozen]`` table of release 1.2's configuration was
+written again from E11's lists (148 removed cells, 1 new sink). ``make
+antenna`` on its GDS passed: no marker in 31 rules. The own checks
+(``eco_checks_e11.txt``) passed except flat timing, which read hold
+-0.013 ns at the fast corner in ``shift`` and ``bist`` modes, on the scan
+path from the output FIFO's ``read_data[47]`` pin register, clocked
+through the output domain's tree, into the scan input of the new
+``last_taken``, which the step had spliced in after it with no delay cell;
+every bad case failed as expected. Sign-off reads that path at +0.030 ns.
+E11's sign-off (``--record``, from 09:22) had passed every check but DRC
+when this record was written (28 checks, no failure; DRC, levels, goals
+and record not yet run to the end), with setup +0.081 ns (the same
+``spi_miso`` path in ``bist`` mode) and hold +0.030 ns at the fast corner;
+its DRC, the long decks of the kit's extra rules, was still running, so
+E11 is not signed off.
+
 Times
 -----
 
-From 26 to 27 December 2026.
+From 26 to 27 December 2026; the runs from C23's sign-off on ran on 27
+December in one session, on the same machine and build folder.
 
 =====================================================  ==============
 Step                                                   UTC
@@ -167,4 +242,18 @@ C23, from synthesis to the finished GDS                02:00 to 04:04
 strict check on C22 (4 threads, at lower priority)     02:10 to 02:41
 strict check on C23 (14 threads)                       04:05 to 04:26
 lane sign-off, L20 (5 threads)                         02:00 to 02:15
+C23 sign-off with ``--record`` (7 threads)             05:00 to 07:35
+E8, release 1.1 on C23                                 05:00 to 06:03
+E9, release 1.2 on E8                                  06:03 to 06:51
+strict check on E8 (4 threads)                         06:16 to 06:37
+E8 sign-off (8 threads), stopped                       07:03 to 07:14
+E10, release 1.1 on C23                                07:17 to 08:05
+own checks on C23 with bad cases                       07:20 to 07:37
+E10 sign-off with ``--record`` (6 threads)             08:05, not finished
+strict check on E10 (3 threads)                        08:05 to 08:34
+own checks on E10 with bad cases                       08:10 to 08:36
+E11, release 1.2 on E10                                08:05 to 09:21
+E11 sign-off with ``--record`` (8 threads)             09:22, not finished
+strict check on E11 (3 threads)                        09:22 to 09:44
+own checks on E11 with bad cases                       09:26 to 09:47
 =====================================================  ==============

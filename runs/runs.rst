@@ -638,6 +638,58 @@ standard-cell area without fill.
      - 485,207
      - 72.1%
      - `antenna diodes <antenna_diodes.rst>`_ (release 1.0 with the diodes; signed off)
+   * - E8
+     - dc8ae11
+     - chip, ECO
+     - routed
+     - sign-off stopped
+     -
+     -
+     - 0
+     - 0 (router); strict antenna check clean
+     - not kept
+     - not kept
+     - not kept
+     - `antenna diodes <antenna_diodes.rst>`_ (release 1.1 on C23; new registers on SPI leaves, sign-off fails)
+   * - E9
+     - dc8ae11
+     - chip, ECO
+     - routed
+     - not checked
+     -
+     -
+     - 0
+     - 0 (router)
+     - not kept
+     - not kept
+     - not kept
+     - `antenna diodes <antenna_diodes.rst>`_ (release 1.2 on E8)
+   * - E10
+     - 9d4f1da
+     - chip, ECO
+     - routed
+     - +0.030
+     - 0
+     - +0.071 / +0.059
+     - 0
+     - 0 (router); DRC not finished; strict antenna check clean
+     - not read
+     - not read
+     - not read
+     - `antenna diodes <antenna_diodes.rst>`_ (release 1.1 on C23; sign-off not finished; flat timing misses setup by 0.010)
+   * - E11
+     - 9d4f1da
+     - chip, ECO
+     - routed
+     - +0.081
+     - 0
+     - +0.067 / +0.030
+     - 0
+     - 0 (router); DRC not finished; strict antenna check clean
+     - not read
+     - not read
+     - not read
+     - `antenna diodes <antenna_diodes.rst>`_ (release 1.2 on E10; sign-off not finished; flat timing misses hold by 0.013)
 
 Utilization is cells and macros over the core. Runs L1 and C1 also set the
 outlines (doc/floorplan.rst).

@@ -9,7 +9,7 @@ engine. It is a full chip in IHP SG13G2 at 117.5 MHz: a 72-pad ring, four
 compositing lanes hardened as one partition (`ingoda_lane`), eight SRAMs,
 SPI control, scan and memory BIST.
 
-![Chip after routing (run C19; C20 is byte-identical)](runs/ingoda_chip_final.png)
+![Release 1.0's chip with the antenna diodes, after routing (run C23)](runs/ingoda_chip_c23.png)
 
 ![Release 1.1's cells in the register block, highlighted (run E4)](runs/eco_area.png)
 
@@ -17,54 +17,47 @@ SPI control, scan and memory BIST.
 
 ## Antennas in the GDS
 
-The released layouts break the kit's antenna rule, read strictly, on nets
-into gates inside the lanes, which neither the router's antenna check nor
-sign-off's can see, since both read the LEF views. Release 1.0's GDS was
-measured here; releases 1.1 and 1.2, routed again on it by their ECOs,
-were not.
-`make antenna` (`mk/antenna.mk`) now measures it: it runs the kit's
-antenna deck on the finished GDS in a stricter copy, written at run time,
-that counts a diode only from the layer whose metal joins it to the gate,
-and fails on any marker. On release 1.0's layout as released (run C22,
-byte-identical to C20 and C21) it failed with six nets, ratios 716.6,
-694.6, 629.4, 311.9, 298.6 (from Metal4) and 200.3 (from Metal3) against
-the limit of 200 (`runs/antenna_diodes.rst`). Its bad case
+Release 1.0's released layout (C20 in the table below) breaks the kit's
+antenna rule, read strictly, on nets into gates inside the lanes, which
+neither the router's antenna check nor sign-off's can see, since both read
+the LEF views; releases 1.1 and 1.2 as released (E4, E7), routed again on
+it, were not measured here. `make antenna` (`mk/antenna.mk`) measures it: it runs the
+kit's antenna deck on the finished GDS in a stricter copy, written at run
+time, that counts a diode only from the layer whose metal joins it to the
+gate, and fails on any marker. On release 1.0's layout as released (run
+C22, byte-identical to C20 and C21) it failed with six nets, ratios
+716.6, 694.6, 629.4, 311.9, 298.6 (from Metal4) and 200.3 (from Metal3)
+against the limit of 200 (`runs/antenna_diodes.rst`). Its bad case
 (`make antenna-bad`, in `make ci`) must mark a bare gate and a gate whose
 diode joins only through Metal2, and not a gate with its diode on its
 Metal1 plate; the kit's deck as installed passes the second of these.
 
 The flow now puts an antenna diode in the site beside each gate of a lane
 input inside the lane, and beside each SRAM input that no tie cell drives,
-at both levels (floorplan notes, "Antenna diodes beside the gates"). State
-of the layouts built with them, at commit 21cd54f:
+at both levels (floorplan notes, "Antenna diodes beside the gates").
+`make layout` and `make eco-layout` build every release's layout with
+them. State of those layouts (figures from the runs named, at the commits
+given in `runs/antenna_diodes.rst`):
 
-- The lane (run L20) gives SIGNOFF PASS, 29 checks
-  (`runs/signoff_ingoda_lane_l20.txt`): setup +0.103 ns, hold +0.071 ns,
-  IR drop 0.047%. The strict check on the lane's own GDS finds no marker.
-  Five lane builds before it (L15 to L19) showed what the diodes need:
-  the site next to the gate, a second round after the routing stage's
-  repairs, stronger drivers for SRAM inputs near their slew limit and a
-  second setup repair (`runs/antenna_diodes.rst`).
-- Release 1.0's chip with that lane (run C23) is built to its finished
-  GDS (0 routing violations, none left in the router's antenna check).
-  `make antenna` on it finds no marker, where the released layout had
-  six nets. It is not signed off.
-- Releases 1.1 and 1.2 on it (runs E8 and E9, `make eco-layout`) are not
-  built. Their `[frozen]` tables name the cells that the ECOs removed
-  from C20 and E5, and have to be written again by `eco/frozen_except.py`
-  from the new builds' lists before their sign-off.
+| Layout | Release | Strict antenna check | Sign-off | Own checks |
+|---|---|---|---|---|
+| L20 (lane) | all | no marker (lane alone) | SIGNOFF PASS, 29 checks: setup +0.103 ns, hold +0.071 ns, IR 0.047% (`runs/signoff_ingoda_lane_l20.txt`) | lane side of the chip's checks, all pass |
+| C23 (chip) | 1.0 | no marker | SIGNOFF PASS, 30 checks: setup +0.480 ns, hold +0.056 ns, IR 0.964%, DRC 0 with the kit's extra rules (`runs/signoff_ingoda_chip_c23.txt`) | all pass, every bad case fails as expected (`runs/own_checks_c23.txt`) |
+| E10 (chip, ECO on C23) | 1.1 | no marker | not finished: 28 checks passed, none failed, setup +0.030 ns, hold +0.059 ns; DRC and the checks after it were still running when these figures were written | all pass but flat timing (setup -0.010 ns); every bad case fails as expected (`runs/eco_checks_e10.txt`) |
+| E11 (chip, ECO on E10) | 1.2 | no marker | not finished: 28 checks passed, none failed, setup +0.081 ns, hold +0.030 ns; DRC and the checks after it were still running when these figures were written | all pass but flat timing (hold -0.013 ns); every bad case fails as expected (`runs/eco_checks_e11.txt`) |
 
-Until the new chip layouts are signed off, the releases below stand as
-signed off with the layouts named there, and those layouts carry the
-antenna faults above.
+E8 and E9, the first builds of releases 1.1 and 1.2 on C23, were built
+with an ECO placement step that could take a clock leaf of the SPI
+domain; E8's sign-off failed on it (`runs/antenna_diodes.rst`). E10 and
+E11 were built with the step as it is now (doc/eco.rst, "Clock").
 
 ## Releases
 
 | Release | Commit | Change | Runs | State |
 |---|---|---|---|---|
-| 1.0 | 0c85620 | First release: both levels from `rtl/` to GDS with `make layout` | L11 (lane), C19 (chip); rebuilt equal as L12 and C20 | signed off; breaks the strict antenna reading (above) |
-| 1.1 | bf21b70 | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst); the design's inputs are those of 679c3ee | E4 (chip), with L12's lane; rebuilt equal as E5 | signed off; not measured by the strict antenna reading |
-| 1.2 | 1b86e65 | An output soft reset loses only what the output FIFO held (`out_fifo`), made as a functional ECO on release 1.1's routed chip (doc/eco.rst, "Release 1.2") | E7 (chip), with L13's lane | signed off; not measured by the strict antenna reading |
+| 1.0 | 0c85620 | First release: both levels from `rtl/` to GDS with `make layout` | L11 (lane), C19 (chip); rebuilt equal as L12 and C20; with the antenna diodes L20 and C23 (commit 21cd54f) | C20 signed off, breaks the strict antenna reading (six nets); C23 signed off, no marker (above) |
+| 1.1 | bf21b70 | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst); the design's inputs are those of 679c3ee | E4 (chip), with L12's lane; rebuilt equal as E5; with the antenna diodes E10 on C23 | E4 signed off, not measured by the strict antenna reading; E10: built, no antenna marker, not signed off (DRC not finished), flat timing misses setup by 0.010 ns |
+| 1.2 | 1b86e65 | An output soft reset loses only what the output FIFO held (`out_fifo`), made as a functional ECO on release 1.1's routed chip (doc/eco.rst, "Release 1.2") | E7 (chip), with L13's lane; with the antenna diodes E11 on E10 | E7 signed off, not measured by the strict antenna reading; E11: built, no antenna marker, not signed off (DRC not finished), flat timing misses hold by 0.013 ns |
 
 Release 1.2 is **signed off** (SIGNOFF PASS in the plain run, run E7,
 `runs/release_1_2.rst`). It mends the output soft reset, which in
@@ -157,7 +150,8 @@ build C19/L11 (`runs/chip_route_8.rst`) signed off in the same way.
 Release 1.1 leaves `rtl/`, `tb/`, `constraints/` and `flow/` as release
 1.0 has them. Since the antenna diodes (commit 493f5fe and after), `make
 layout` builds release 1.0's design with them (runs L20 and C23), and no
-longer the released layout C20. Its RTL and
+longer the released layout C20, and `make eco-layout` builds release 1.1
+on C23 (run E10), not on C20. Its RTL and
 bench changes are patches in `eco/`, applied to a copy under
 `build/eco/src`, and its layout is a scripted ECO on release 1.0's routed
 database (`make eco-layout`, doc/eco.rst, `runs/eco_1.rst`):
@@ -199,7 +193,10 @@ Figures of release 1.0 from runs L12 and C20 (commit bf21b70), which
 equal L11 and C19 of the release commit 0c85620, unless the row names
 another run. Release 1.1's are in `runs/release_1_1.rst` and
 `doc/results_1.1.rst` (run E4), and release 1.2's in
-`runs/release_1_2.rst` and `doc/results_1.2.rst` (run E7).
+`runs/release_1_2.rst` and `doc/results_1.2.rst` (run E7). The layouts
+with the antenna diodes are summed up in "Antennas in the GDS" above;
+against C20, C23 reads setup +0.480 ns, hold +0.056 ns (fast), IR drop
+0.964% and 29,085 placed cells (`runs/signoff_ingoda_chip_c23.txt`).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -216,7 +213,7 @@ another run. Release 1.1's are in `runs/release_1_1.rst` and
 | Die area | at most 7,316,000 um2 | 7,315,943 um2 (2704.80 um square) | sign-off goals, run C20 |
 | Static IR drop | 1% lane, 2% chip | lane 0.047% (VDD), 0.045% (VSS); chip 0.915% (VDD), 0.930% (VSS) | sign-off, runs L12 and C20 |
 | Scan chains within 5% | 5% | 1,092 to 1,098 flops, 0.55% | `make scan-balance`, run C20 |
-| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS, antennas 0 nets in sign-off; antennas in the GDS read strictly (`make antenna`): 6 nets over the limit on the released layout (C22, equal to C20), none on the layout with the diodes (C23, not signed off) | runs L12 and C20; C22 and C23 |
+| DRC, LVS, antennas | clean | lane clean; chip DRC 0 (the lanes as black boxes, `make lane-in-chip` holding their copy to the lane's GDS), LVS, antennas 0 nets in sign-off; antennas in the GDS read strictly (`make antenna`): 6 nets over the limit on the released layout (C22, equal to C20), none on the layout with the diodes (C23, which signs off with DRC, LVS and antennas clean) | runs L12 and C20; C22 and C23 |
 | Signal routing on Metal1 to Metal5 | no signal wire above Metal5 | chip: 27,372 nets, none above Metal5, 50 port pins on bond pads; lane: sign-off routing passes | `make top-layer` (chip), sign-off routing (lane) |
 | Gate-level simulation | passes | lane and chip, every item | sign-off, runs L12 and C20 |
 
@@ -283,17 +280,27 @@ Closed:
 - The strict antenna check on the finished GDS (`make antenna`, in the
   own checks of every chip layout) with its bad case in CI, and the
   flow's antenna diodes beside the lanes' input gates and the SRAMs'
-  inputs; the lane built with them (L20) gives SIGNOFF PASS, 29 checks
-  (`runs/signoff_ingoda_lane_l20.txt`), setup +0.103 ns and hold
-  +0.071 ns.
+  inputs. Release 1.0 with them signs off free of the faults: the lane
+  (L20) gives SIGNOFF PASS, 29 checks, and the chip (C23) SIGNOFF PASS,
+  30 checks, with no marker in the strict check and every own check
+  passing (`runs/antenna_diodes.rst`).
 
 Open (see `runs/` and the verification plan):
-- Antennas in the GDS: release 1.0's layout breaks the rule when read
-  strictly (six nets, `runs/antenna_diodes.rst`); the layouts of releases
-  1.1 and 1.2 were not measured here. With the flow's diodes the lane
-  (L20) signs off and release 1.0's chip (C23) has no marker, but C23 is
-  not signed off and releases 1.1 and 1.2 on it (E8, E9) are not built,
-  so no signed-off release layout is yet free of the faults.
+- Antennas in the GDS, releases 1.1 and 1.2: built with the diodes as E10
+  and E11, both free of markers in the strict check, but neither is
+  signed off and neither passes every own check
+  (`runs/antenna_diodes.rst`). Their sign-off runs had passed 28 checks
+  each with no failure when these figures were written; their DRC, and
+  the levels, goals and record checks after it, had not finished. Flat
+  timing across both levels misses by 0.010 ns of setup on E10 (the
+  half-cycle path from `u_spi/command[7]` to the falling-edge `spi_miso`
+  register in `bist` mode, +0.030 ns in sign-off, +0.480 ns on C23, where
+  the ECO's new route lengthened the weak `sg13g2_nor3_1` driver's 300 um
+  net from 36 to 53 fF) and by 0.013 ns of hold on E11 (the scan path
+  from the output FIFO's `read_data[47]` into the new `last_taken`, +0.030
+  ns in sign-off). Releases 1.1 and 1.2 stand as signed off with their
+  released layouts (E4, E7), which were routed again on C20 and E5 by
+  their ECOs and were not measured by the strict check here.
 - Release 1.2's steps of `make signoff` have not run as one target: its
   runs were made with the same commands one step at a time
   (`runs/release_1_2.rst`). Release 1.1's layout rebuilt byte-identical
