@@ -194,12 +194,11 @@ every bad case failed as expected. Sign-off's own reading of that path is
 1882.4) um) to the first of the four repeaters down to the south pad,
 300 um away, read 52.8 fF after the ECO's new route, against 36.4 fF in
 C23, where the same path had +0.480 ns in sign-off and +0.250 ns in flat
-timing. E10's sign-off (``--record``, from 08:05) had passed 28 checks with
-no failure when this record was written, 10:40: every check but DRC and
-those that follow it (levels, goals, record), with setup +0.030 ns (that
-``spi_miso`` path) and hold +0.059 ns at the fast corner. Its DRC, the
-long decks of the kit's extra rules, was still running, so E10 is not
-signed off.
+timing. E10's sign-off (``--record``, 08:05 to 10:50) gave SIGNOFF PASS,
+31 checks (``signoff_ingoda_chip_eco_e10.txt``): setup +0.030 ns (that
+``spi_miso`` path), hold +0.059 ns at the fast corner, IR drop 0.966%,
+DRC with the kit's extra rules 0 (863 rules), goals with 316 cells added
+against at most 688 and none moved, 29,469 placed cells, 489,206 um2.
 
 E11 (commit 9d4f1da, 08:05 to 09:21) is release 1.2 on E10: 157 gates,
 the ``last_taken`` register, 7 fanout buffers and 1 hold delay cell after
@@ -249,7 +248,7 @@ strict check on E8 (4 threads)                         06:16 to 06:37
 E8 sign-off (8 threads), stopped                       07:03 to 07:14
 E10, release 1.1 on C23                                07:17 to 08:05
 own checks on C23 with bad cases                       07:20 to 07:37
-E10 sign-off with ``--record`` (6 threads)             08:05, not finished
+E10 sign-off with ``--record`` (6 threads)             08:05 to 10:50
 strict check on E10 (3 threads)                        08:05 to 08:34
 own checks on E10 with bad cases                       08:10 to 08:36
 E11, release 1.2 on E10                                08:05 to 09:21

@@ -672,11 +672,11 @@ standard-cell area without fill.
      - 0
      - +0.071 / +0.059
      - 0
-     - 0 (router); DRC not finished; strict antenna check clean
-     - not read
-     - not read
-     - not read
-     - `antenna diodes <antenna_diodes.rst>`_ (release 1.1 on C23; sign-off not finished; flat timing misses setup by 0.010)
+     - 0 (router); DRC passes; strict antenna check clean
+     - 29,469
+     - 489,206
+     - 72.2%
+     - `antenna diodes <antenna_diodes.rst>`_ (release 1.1 on C23; signed off; flat timing misses setup by 0.010)
    * - E11
      - 9d4f1da
      - chip, ECO

@@ -46,19 +46,19 @@ ingoda_chip_eco,bench_func_cycles_per_run,4.002
 ingoda_chip_eco,bench_grouped_cycles_per_run,7.593
 ingoda_chip_eco,bench_power_end_ns,54854.5
 ingoda_chip_eco,bench_power_start_ns,174.5
-ingoda_chip_eco,cell_area_um2,486898
+ingoda_chip_eco,cell_area_um2,489206
 ingoda_chip_eco,core_area_um2,3.92468e+06
 ingoda_chip_eco,die_area_um2,7.31594e+06
-ingoda_chip_eco,excepted_endpoints,15456
+ingoda_chip_eco,excepted_endpoints,15458
 ingoda_chip_eco,exceptions,24
-ingoda_chip_eco,hold_slack_ns,0.059578
+ingoda_chip_eco,hold_slack_ns,0.058968
 ingoda_chip_eco,max_delays_ns,58.51
 ingoda_chip_eco,period_ns,8.51
-ingoda_chip_eco,power_mw,145.042
-ingoda_chip_eco,setup_slack_ns,0.347642
+ingoda_chip_eco,power_mw,144.932
+ingoda_chip_eco,setup_slack_ns,0.029629
 ingoda_chip_eco,synth_cells,22908
-ingoda_chip_eco,timed_endpoints,36960
-ingoda_chip_eco,wire_length_um,2.03379e+06
+ingoda_chip_eco,timed_endpoints,36961
+ingoda_chip_eco,wire_length_um,2.00942e+06
 ingoda_lane,bench_cycles_per_run,4
 ingoda_lane,bench_func_cycles_per_run,4.002
 ingoda_lane,bench_grouped_cycles_per_run,7.593

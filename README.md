@@ -43,7 +43,7 @@ given in `runs/antenna_diodes.rst`):
 |---|---|---|---|---|
 | L20 (lane) | all | no marker (lane alone) | SIGNOFF PASS, 29 checks: setup +0.103 ns, hold +0.071 ns, IR 0.047% (`runs/signoff_ingoda_lane_l20.txt`) | lane side of the chip's checks, all pass |
 | C23 (chip) | 1.0 | no marker | SIGNOFF PASS, 30 checks: setup +0.480 ns, hold +0.056 ns, IR 0.964%, DRC 0 with the kit's extra rules (`runs/signoff_ingoda_chip_c23.txt`) | all pass, every bad case fails as expected (`runs/own_checks_c23.txt`) |
-| E10 (chip, ECO on C23) | 1.1 | no marker | not finished: 28 checks passed, none failed, setup +0.030 ns, hold +0.059 ns; DRC and the checks after it were still running when these figures were written | all pass but flat timing (setup -0.010 ns); every bad case fails as expected (`runs/eco_checks_e10.txt`) |
+| E10 (chip, ECO on C23) | 1.1 | no marker | SIGNOFF PASS, 31 checks: setup +0.030 ns, hold +0.059 ns, IR 0.966%, DRC 0 with the kit's extra rules, 316 cells added, none moved (`runs/signoff_ingoda_chip_eco_e10.txt`) | all pass but flat timing (setup -0.010 ns); every bad case fails as expected (`runs/eco_checks_e10.txt`) |
 | E11 (chip, ECO on E10) | 1.2 | no marker | not finished: 28 checks passed, none failed, setup +0.081 ns, hold +0.030 ns; DRC and the checks after it were still running when these figures were written | all pass but flat timing (hold -0.013 ns); every bad case fails as expected (`runs/eco_checks_e11.txt`) |
 
 E8 and E9, the first builds of releases 1.1 and 1.2 on C23, were built
@@ -56,7 +56,7 @@ E11 were built with the step as it is now (doc/eco.rst, "Clock").
 | Release | Commit | Change | Runs | State |
 |---|---|---|---|---|
 | 1.0 | 0c85620 | First release: both levels from `rtl/` to GDS with `make layout` | L11 (lane), C19 (chip); rebuilt equal as L12 and C20; with the antenna diodes L20 and C23 (commit 21cd54f) | C20 signed off, breaks the strict antenna reading (six nets); C23 signed off, no marker (above) |
-| 1.1 | bf21b70 | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst); the design's inputs are those of 679c3ee | E4 (chip), with L12's lane; rebuilt equal as E5; with the antenna diodes E10 on C23 | E4 signed off, not measured by the strict antenna reading; E10: built, no antenna marker, not signed off (DRC not finished), flat timing misses setup by 0.010 ns |
+| 1.1 | bf21b70 | Line-target interrupt (`LINE_TARGET`, `REVISION`, `STATUS` and `IRQ_ENABLE` bit 8), made as a functional ECO on release 1.0's routed chip (doc/eco.rst); the design's inputs are those of 679c3ee | E4 (chip), with L12's lane; rebuilt equal as E5; with the antenna diodes E10 on C23 | E4 signed off, not measured by the strict antenna reading; E10: signed off, no antenna marker, flat timing misses setup by 0.010 ns |
 | 1.2 | 1b86e65 | An output soft reset loses only what the output FIFO held (`out_fifo`), made as a functional ECO on release 1.1's routed chip (doc/eco.rst, "Release 1.2") | E7 (chip), with L13's lane; with the antenna diodes E11 on E10 | E7 signed off, not measured by the strict antenna reading; E11: built, no antenna marker, not signed off (DRC not finished), flat timing misses hold by 0.013 ns |
 
 Release 1.2 is **signed off** (SIGNOFF PASS in the plain run, run E7,
@@ -287,11 +287,11 @@ Closed:
 
 Open (see `runs/` and the verification plan):
 - Antennas in the GDS, releases 1.1 and 1.2: built with the diodes as E10
-  and E11, both free of markers in the strict check, but neither is
-  signed off and neither passes every own check
-  (`runs/antenna_diodes.rst`). Their sign-off runs had passed 28 checks
-  each with no failure when these figures were written; their DRC, and
-  the levels, goals and record checks after it, had not finished. Flat
+  and E11, both free of markers in the strict check. E10 signs off
+  (SIGNOFF PASS, 31 checks); E11's sign-off had passed 28 checks with no
+  failure when these figures were written, and its DRC and the checks
+  after it had not finished. Neither passes every own check
+  (`runs/antenna_diodes.rst`). Flat
   timing across both levels misses by 0.010 ns of setup on E10 (the
   half-cycle path from `u_spi/command[7]` to the falling-edge `spi_miso`
   register in `bist` mode, +0.030 ns in sign-off, +0.480 ns on C23, where
